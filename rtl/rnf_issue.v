@@ -119,7 +119,9 @@ module rnf_issue (
   end
 
   // Flit fields
+  // verilator lint_off UNUSEDSIGNAL
   wire [63:11] source   = record_valid ? record : new_record;
+  // verilator lint_on UNUSEDSIGNAL
   wire [5:0]  entry     = record_valid ? record_entry : new_entry;
   wire        reissue   = record_valid & record_retried;
   wire [3:0]  opcode    = source[14:11];
@@ -171,7 +173,9 @@ module rnf_issue (
       req_out_flit[17:11] <= cfg_node_id;
       req_out_flit[29:18] <= {6'd0, entry};
       req_out_flit[36:30] <= chi_opcode;
-      req_out_flit[39:37] <= source[17:15];
+      // Every request is for a whole line, whatever the cluster's size field holds, because a read of
+      // 32 bytes or less would return one beat where the read-data buffer waits for two.
+      req_out_flit[39:37] <= 3'd6;
       req_out_flit[87:40] <= {address, 6'd0};
       req_out_flit[88]    <= cfg_ns;
       req_out_flit[89]    <= ~reissue;

@@ -9,7 +9,8 @@ module rnf_txrsp_merge (
   input  wire         scan_en,
 
   input  wire [7:0]   slice_valid,
-  // a CompAck has zeros above the opcode field, which are not staged
+  // only a CompAck's TxnID, SrcID, TgtID and QoS are staged; its opcode is
+  // set at the port register and the fields above it are zero
   // verilator lint_off UNUSEDSIGNAL
   input  wire [471:0] slice_flit,
   // verilator lint_on UNUSEDSIGNAL
@@ -32,10 +33,11 @@ module rnf_txrsp_merge (
   output wire [58:0]  chi_txrsp_flit
 );
 
-  localparam STAGED = 35;
+  localparam STAGED = 30;
   localparam SNOOP = 26;
   localparam [4:0] SNPRESP = 5'h01;
   localparam [4:0] SNPRESPFWDED = 5'h09;
+  localparam [4:0] COMPACK = 5'h02;
 
   wire [8:0]          nonempty;
   wire [8:0]          request;
@@ -83,7 +85,7 @@ module rnf_txrsp_merge (
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .write      (slice_valid[g]),
-        .write_data (slice_flit[59*g+34:59*g]),
+        .write_data (slice_flit[59*g+29:59*g]),
         .read       (sent & drive[g]),
         .select     (drive[g]),
         .bus_in     (feed[STAGED*g +: STAGED]),
@@ -170,7 +172,7 @@ module rnf_txrsp_merge (
   );
 
   always @(posedge flit_clk) begin
-    flit <= {24'd0, bus} | snoop_flit;
+    flit <= {24'd0, COMPACK & {5{|drive[7:0]}}, bus} | snoop_flit;
   end
 
   assign chi_txrsp_flitv = flit_valid;
