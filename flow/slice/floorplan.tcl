@@ -60,6 +60,13 @@ set core_height [expr {max($column_height, $core_height)}]
 set rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+
+# The core is a whole number of M5 strap pitches wide, so that the east
+# macro column, flush with the core's east edge, meets the straps as the west
+# one does. Two sites off that, a strap hemmed in the east read-data
+# quarters' M4 pins and detailed routing left 508 violations.
+set sites_per_strap [expr {round($strap_pitch / $site_width)}]
+set sites [expr {max(1, round(double($sites) / $sites_per_strap)) * $sites_per_strap}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: synthesized area %.1f um2, core %.3f x %.3f um (%d rows, %d sites), %.1f%% of the core" \
   $synthesized_area $core_width $core_height $rows $sites [expr {100.0 * $synthesized_area / $core_width / $core_height}]]

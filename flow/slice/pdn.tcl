@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,7 +29,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pin from the core's straps: the tracker banks dropped 9.2 mV with those
 # alone, and 6.2 mV with the pair.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set strap_pitch 2.7
 set pair_width [expr {0.12 + 0.072}]
 foreach memory $memories {
   set width [expr {double([[[ord::get_db] findMaster $memory] getWidth]) / $dbu}]

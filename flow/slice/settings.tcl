@@ -55,6 +55,7 @@ set pin_layer_horizontal M6
 
 # power grid
 set supply_pin_layer M6
+set strap_pitch 2.7
 
 # scan
 set scan_chains 4

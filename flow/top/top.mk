@@ -84,7 +84,8 @@ $(TOP)/%.spef: $(TOP)/%.odb flow/top/extract.tcl
 	mv $@.tmp $@
 
 define top_stage
-$(TOP)/$(1).stamp: FORCE $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1))
+$(TOP)/$(1).stamp: FORCE $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1)) \
+  $(foreach corner,$(top_stage_corners.$(1)),$(call slice_view_lib,$(corner)))
 	@sh scripts/stamp.sh $$@ $(top_stage_script.$(1)) $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1)) \
 	  $(foreach corner,$(top_stage_corners.$(1)),$(call slice_view_lib,$(corner))) \
 	  -- $(FLOW_SETTINGS) $(top_stage_corners.$(1)) $(foreach corner,$(top_stage_corners.$(1)),$($(corner)_LIBS))
