@@ -25,3 +25,9 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 009,431254e,rnf_slice,global_route,96.2,0,11.5,0,,7586,34210
 009,431254e,rnf_slice,detail_route,107.5,0,1.0,0,0,7586,34210
 009,431254e,rnf_slice,final,115.0,0,9.5,0,0,7606,34463
+011,ba96b9e,sawatch_rnf,synth,-112.7,,,,,7477,
+011,ba96b9e,sawatch_rnf,detail_place,-169.4,-422.9,,,,10527,49618
+011,ba96b9e,sawatch_rnf,clock_tree,-39.6,-39.6,7.1,,,11211,
+011,ba96b9e,sawatch_rnf,global_route,-26.7,-37.9,-8.1,0,,11574,
+011,ba96b9e,sawatch_rnf,detail_route,,,,0,0,,
+011,ba96b9e,sawatch_rnf,final,3.1,0,6.5,0,0,11848,
