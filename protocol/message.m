@@ -5,9 +5,18 @@
 -- 1, so two entries can wait on one protocol-credit key at once. The one
 -- snoop comes from home node 0 for line 0 (another agent's ReadUnique).
 
+-- Slice 1 has one entry and the ingress one place, so that two requests can
+-- fill a slice and hold cl_req_ready low behind it. The second place of the
+-- real ingress only lets one more request in before that.
+
 const
   REQS: 2;
   ENTRIES: 2;
+  INGRESS: 1;
+
+  -- broken variants, which make model requires to fail
+  EARLY_COMPACK: false;
+  LINE_WAITS_FOR_REQUEST: false;
 
 type
   ReqId: 0..REQS-1;
@@ -21,7 +30,7 @@ type
   Dbid: 1..3;
   Count: 0..REQS;
 
-  Op: enum { RS, RU, CU, WU, EV };
+  Op: enum { RS, RU, CU, MU, WU, EV };
   Cache: enum { CI, CSC, CUC };
   RspKind: enum { RETRYACK, COMP, DBIDRESP, COMPDBIDRESP };
 
@@ -112,8 +121,8 @@ var
   saw_snoop: boolean;
 
   -- engine
-  ingress: array [0..1] of ReqId;
-  ingress_count: 0..2;
+  ingress: array [0..INGRESS-1] of ReqId;
+  ingress_count: 0..INGRESS;
   entry: array [EntryId] of Entry;
   pool: array [HomeId] of Count;
   return_queue: array [SliceId] of array [EntryId] of LineItem;
@@ -163,11 +172,35 @@ begin
   return op = RS | op = RU;
 end;
 
+function acknowledged_dataless(op: Op): boolean;
+begin
+  return op = CU | op = MU;
+end;
+
+function slice_entries(k: SliceId): Count;
+begin
+  if k = 0 then return ENTRIES; else return 1; endif;
+end;
+
+function slice_full(k: SliceId): boolean;
+var used: Count;
+begin
+  used := 0;
+  for e: EntryId do
+    if entry[e].st != E_FREE then
+      if slice_of(entry[e].line) = k then
+        used := used + 1;
+      endif;
+    endif;
+  endfor;
+  return used = slice_entries(k);
+end;
+
 function defers(e: EntryId): boolean;
 begin
   return entry[e].st = E_ISSUED
        & ((is_read(entry[e].op) & (entry[e].beat[0] | entry[e].beat[1]))
-          | (entry[e].op = CU & entry[e].got_comp));
+          | (!EARLY_COMPACK & acknowledged_dataless(entry[e].op) & entry[e].got_comp));
 end;
 
 function outstanding_on(l: LineId; other_than_reads: boolean): boolean;
@@ -281,11 +314,12 @@ end;
 ruleset r: ReqId; op: Op; l: LineId do
   rule "cluster sends a request"
     request[r].phase = IDLE & (r = 0 | request[0].phase != IDLE)
-    & ingress_count < 2
+    & ingress_count < INGRESS
     & !outstanding_on(l, true)
     & ((op = RS & cache[l] = CI)
      | (op = RU & cache[l] != CUC)
      | (op = CU & cache[l] = CSC & !outstanding_on(l, false))
+     | (op = MU & cache[l] != CUC & !outstanding_on(l, false))
      | (op = WU & cache[l] = CI & !outstanding_on(l, false))
      | (op = EV & cache[l] != CI & !outstanding_on(l, false)))
   ==>
@@ -307,8 +341,11 @@ endruleset;
 
 -- The cluster takes a whole line in one step here. The cycle model moves it
 -- beat by beat.
+-- With LINE_WAITS_FOR_REQUEST the cluster holds cl_rdat_ready low until it
+-- can hand a WriteBack of a dirty victim to cl_req. Only the handshake is
+-- modeled, because it is all that the line waits for.
 rule "cluster takes a line"
-  line_out
+  line_out & (LINE_WAITS_FOR_REQUEST -> ingress_count < INGRESS)
 ==>
 var r: ReqId; l: LineId;
 begin
@@ -340,10 +377,10 @@ begin
   assert request[r].phase = OUT "response for a request that is not outstanding";
   switch kind
   case COMP:
-    assert (request[r].op = CU | request[r].op = EV | request[r].op = WU) & !request[r].comp_taken "unexpected Comp at the cluster";
+    assert !is_read(request[r].op) & !request[r].comp_taken "unexpected Comp at the cluster";
     request[r].comp_taken := true;
     entry[e].comp_taken := true;
-    if request[r].op = CU then
+    if acknowledged_dataless(request[r].op) then
       if l = 0 & after_snoop[r] then
         assert saw_snoop "Comp ordered after the snoop reached the cluster first";
       endif;
@@ -378,14 +415,17 @@ begin
 end;
 
 -- cl_snp_ready never waits on a line, so nothing holds this rule back.
+-- With EARLY_COMPACK the order check is skipped, so that the run goes on to
+-- the second owner that the late Comp makes.
 rule "cluster takes the snoop"
   snoop = S_FWD
 ==>
 begin
   for r: ReqId do
-    if processed[r] & !after_snoop[r] & request[r].line = 0
-       & (is_read(request[r].op) | request[r].op = CU) then
-      assert request[r].phase = DONE | (request[r].op = CU & request[r].comp_taken)
+    if !EARLY_COMPACK & processed[r] & !after_snoop[r] & request[r].line = 0
+       & (is_read(request[r].op) | acknowledged_dataless(request[r].op)) then
+      assert request[r].phase = DONE
+           | (acknowledged_dataless(request[r].op) & request[r].comp_taken)
         "snoop reached the cluster before a line or Comp ordered ahead of it";
     endif;
   endfor;
@@ -400,6 +440,7 @@ end;
 
 rule "engine allocates an entry"
   ingress_count > 0 & exists e: EntryId do entry[e].st = E_FREE endexists
+  & !slice_full(slice_of(request[ingress[0]].line))
 ==>
 var e: EntryId; r: ReqId;
 begin
@@ -431,12 +472,13 @@ begin
   entry[e].dbid_taken := false;
   entry[e].delivered := false;
   entry[e].ack_sent := false;
-  if ingress_count = 2 then
-    ingress[0] := ingress[1];
-  else
-    undefine ingress[0];
-  endif;
-  undefine ingress[1];
+  for i: 0..INGRESS-1 do
+    if i + 1 < ingress_count then
+      ingress[i] := ingress[i + 1];
+    else
+      undefine ingress[i];
+    endif;
+  endfor;
   ingress_count := ingress_count - 1;
 end;
 
@@ -465,10 +507,13 @@ ruleset e: EntryId do
     entry[e].st := E_GRANTED;
   end;
 
+  -- With EARLY_COMPACK the engine acknowledges a Comp as it arrives and
+  -- does not defer snoops on it.
   rule "engine sends CompAck"
     entry[e].st = E_ISSUED & !entry[e].ack_sent
     & ((is_read(entry[e].op) & entry[e].delivered)
-     | (entry[e].op = CU & entry[e].comp_taken))
+     | (acknowledged_dataless(entry[e].op)
+        & (entry[e].comp_taken | (EARLY_COMPACK & entry[e].got_comp))))
   ==>
   begin
     assert !ack_net[entry[e].dbid] "second CompAck for one DBID";
@@ -478,8 +523,8 @@ ruleset e: EntryId do
 
   rule "engine frees an entry"
     entry[e].st = E_ISSUED
-    & ((is_read(entry[e].op) | entry[e].op = CU) -> entry[e].ack_sent)
-    & ((entry[e].op = EV | entry[e].op = WU) -> entry[e].comp_taken)
+    & ((is_read(entry[e].op) | acknowledged_dataless(entry[e].op)) -> entry[e].ack_sent)
+    & (!is_read(entry[e].op) -> entry[e].comp_taken)
     & (entry[e].op = WU -> entry[e].dbid_taken)
   ==>
   begin
@@ -510,7 +555,7 @@ ruleset e: EntryId do
         entry[e].key := m.src;
       case COMP:
         assert entry[e].st = E_ISSUED & !entry[e].got_comp
-             & (entry[e].op = CU | entry[e].op = EV | entry[e].op = WU) "unexpected Comp";
+             & !is_read(entry[e].op) "unexpected Comp";
         entry[e].got_comp := true;
         entry[e].homenid := m.src;
         entry[e].dbid := m.dbid;
@@ -674,7 +719,7 @@ ruleset e: EntryId do
         home[l].busy := H_OURS;
         home[l].ent := e;
         home[l].wait_ack := true;
-      case CU:
+      case CU, MU:
         home[l].peer := CI;
         send_rsp(e, 0, COMP, h, dbid);
         home[l].busy := H_OURS;
@@ -817,3 +862,24 @@ cover "Comp before DBIDResp"
   exists e: EntryId do
     entry[e].st = E_ISSUED & entry[e].op = WU & entry[e].got_comp & !entry[e].got_dbid
   endexists;
+
+cover "MakeUnique without the line"
+  exists r: ReqId do
+    request[r].phase = OUT & request[r].op = MU & cache[request[r].line] = CI
+  endexists;
+
+cover "MakeUnique's Comp waits for the cluster"
+  exists e: EntryId do
+    entry[e].st = E_ISSUED & entry[e].op = MU & entry[e].got_comp & !entry[e].comp_taken
+  endexists;
+
+cover "snoop deferred by a MakeUnique to its line"
+  snoop = S_HELD & exists e: EntryId do
+    defers(e) & entry[e].op = MU & entry[e].line = 0
+  endexists;
+
+cover "full slice holds cl_req_ready low"
+  ingress_count = INGRESS & slice_full(slice_of(request[ingress[0]].line));
+
+cover "line waits while cl_req_ready is low"
+  line_out & ingress_count = INGRESS;
