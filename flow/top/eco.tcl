@@ -14,11 +14,12 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(FLOW_REPORTS)
+set stage [file tail $::env(FLOW_OUTPUT)]
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
-report_checks -path_delay max -group_path_count 10 > $reports/10_eco_setup_before.rpt
-report_checks -path_delay min -group_path_count 10 > $reports/10_eco_hold_before.rpt
+report_checks -path_delay max -group_path_count 10 > $reports/${stage}_setup_before.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/${stage}_hold_before.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -82,7 +83,7 @@ global_route -end_incremental
 
 lassign [split $signal_layers -] bottom top
 if {$rerouted} {
-  detailed_route -output_drc $reports/10_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 }
 check_placement -verbose
 

@@ -52,27 +52,34 @@ top_stage_script.7_clock_tree := flow/top/clock_tree.tcl
 top_stage_script.8_global_route := flow/top/global_route.tcl
 top_stage_script.9_detail_route := flow/top/detail_route.tcl
 top_stage_script.10_eco := flow/top/eco.tcl
+top_stage_script.10_eco_2 := flow/top/eco.tcl
 top_stage_script.11_fill := flow/top/fill.tcl
 top_stage_script.final := flow/top/final.tcl
 top_stage_input.7_clock_tree := $(TOP)/6_detail_place.odb
 top_stage_input.8_global_route := $(TOP)/7_clock_tree.odb
 top_stage_input.9_detail_route := $(TOP)/8_global_route.odb
 top_stage_input.10_eco := $(TOP)/9_detail_route.odb
-top_stage_input.11_fill := $(TOP)/10_eco.odb
+top_stage_input.10_eco_2 := $(TOP)/10_eco.odb
+top_stage_input.11_fill := $(TOP)/10_eco_2.odb
 top_stage_input.final := $(TOP)/11_fill.odb
 
 # From the clock tree on, the stages time the slow and fast corners
 # together, with the slice's view of each, and the final reports add the
 # typical one.
 TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-  7_clock_tree 8_global_route 9_detail_route 10_eco 11_fill final
-$(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_eco 11_fill,$(eval top_stage_corners.$(stage) := SS FF))
+  7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 11_fill final
+$(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 11_fill,$(eval top_stage_corners.$(stage) := SS FF))
 top_stage_corners.final := SS TT FF
 top_stage_extra.7_clock_tree := $(TOP)/slice_latency.txt
 
 # The ECO and the final stage time the routed top on its parasitics as
-# sign-off extracts them, those of the routed and of the filled stage.
+# sign-off extracts them, those of the routed and of the filled stage. A
+# second ECO round repairs what the first one's new wires changed: after the
+# first, whose clock branch moves took 3,939 hold buffers, ten cluster
+# inputs missed hold at the fast corner by up to 3.7 ps.
 top_stage_spef.10_eco := $(TOP)/9_detail_route.spef
+top_stage_spef.10_eco_2 := $(TOP)/10_eco.spef
+top_stage_extra.10_eco_2 := $(top_stage_spef.10_eco_2)
 top_stage_spef.final := $(TOP)/11_fill.spef
 top_stage_extra.10_eco := $(top_stage_spef.10_eco)
 top_stage_extra.final := $(top_stage_spef.final)
