@@ -171,3 +171,82 @@ counterexamples are replayed by the event scripts in ``tests/cases/``.
        with one request and one grant wire a slice, and one AND-OR bus a
        channel that runs past each column.
      - Top global route with no overflow, and its congestion map.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was run on the design as it then stood, and all five held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - A reset clears the engine and its link partner but not the home nodes
+       and memory, which serve other engines. A read of line A is at memory
+       when the engine resets. After the reset the first request to the same
+       slice reads line B in entry 0, with TxnID 0 again, and A's late
+       CompData then matches it and is returned as B.
+     - high
+     - The specification requires the link partner to keep both links down
+       after a reset until the engine's earlier transactions have completed
+       in the system, and to complete them itself (discard their answers,
+       send the CompAcks they owe, answer snoops). The engine needs no
+       change.
+     - The last phase of ``test=reset``, in which the home nodes and memory
+       run through the reset with reads outstanding. With the drain turned
+       off the scoreboard reports the stale line.
+   * - R15
+     - A MakeUnique's Comp waits on a low ``cl_rdat_rsp_ready``. If CompAck
+       left and the entry were freed on the Comp's arrival, the home would
+       snoop the line for another cluster, the snoop would reach the cluster
+       first, and both would then own the line.
+     - high
+     - Already in the specification: CompAck only after the cluster has
+       taken the Comp, a same-line snoop deferred from the Comp's arrival
+       until the entry is freed, and ``cl_rdat_rsp_ready`` independent of
+       snoops. The design passed and was left alone.
+     - ``test=snoop`` with a CleanUnique and a MakeUnique whose Comp waits
+       1,000 cycles while a same-line snoop waits behind it. Message model
+       with MakeUnique; its early-CompAck variant ends with two owners.
+   * - R16
+     - A read whose size field is 32 bytes or less went out with that Size,
+       and on a 256-bit port the fabric answers it with one data flit. The
+       read-data buffer waits for two, so the entry is never freed.
+     - high
+     - The cluster interface carries line addresses only, so the engine now
+       sends Size 6 in every request flit and every read returns two beats.
+       The size field stays in the tracker record and is not sent.
+     - ``test=latency`` with every read opcode and every size field 0 to 7,
+       against a fabric that answers a Size of 5 or less with one flit (the
+       former RTL hangs there).
+   * - R17
+     - A home may answer a read with DataSepResp from memory and RespSepData
+       from itself. The engine takes CompData only, so such a read never
+       completes, and had it completed on the data alone, the entry could be
+       reused while RespSepData was still on its way.
+     - high
+     - Open. The specification and the integration notes require the home
+       nodes to answer this engine's reads with CompData. The ReadReceipt
+       part of the case cannot occur, since the engine sends no ordered
+       request, and a ReadReceipt is dropped as unexpected.
+     - ``test=separate_data``, which fails and is listed in ``tb/pending``.
+       ``test=registers`` sends a ReadReceipt to live reads, which then
+       complete normally.
+   * - R18
+     - A cluster that holds ``cl_rdat_ready`` low until its WriteBack is
+       accepted deadlocks with a full slice: the WriteBack waits for an entry
+       and the entries wait for their lines to be taken.
+     - high
+     - The specification and the integration notes require
+       ``cl_rdat_ready`` and ``cl_rdat_rsp_ready`` not to depend on the
+       acceptance of any ``cl_req`` transfer.
+     - Message model: its variant cluster that takes a line only while
+       ``cl_req`` can accept ends in a deadlock; the cluster as specified
+       does not.

@@ -34,6 +34,12 @@ therefore:
 * drive the engine's CHI link partner (the mesh stop's request-node port)
   with the same ``rst_n``, so that no flit or link credit from before a reset
   survives it;
+* have the link partner keep both links down after a reset until every
+  transaction that the engine issued before it has completed at the home
+  nodes and memory, which are not reset with the engine. The partner
+  completes those transactions itself, as the specification's reset section
+  lists, so that none of their messages reaches the engine and a reused
+  TxnID never meets a late answer;
 * have the cluster treat every request outstanding at the reset as lost;
 * have the AHB-Lite master drive HTRANS IDLE while ``rst_n`` is low.
 
@@ -55,12 +61,27 @@ that needed it then never completes. The system must keep within the pool:
   fails only if nearly all of the engine's 512 requests are retried with one
   key and their grants all overtake.
 
+Home nodes must answer the engine's reads with CompData. The engine does not
+take separate data and response (DataSepResp with RespSepData), so a home
+node that would send a read to memory as ReadNoSnpSep must not do so for
+this engine's requests.
+
 Home nodes must also follow two CHI rules on which the engine's snoop order
 rests (see Protocol model results in the specification). A home node does not
 snoop a requester for a line while that requester's transaction to the line
 waits for its CompAck, and it does not send the data or Comp of a request
 while a snoop of a transaction that it ordered earlier on the line is
 unanswered.
+
+Cluster
+-------
+
+The cluster's request size is not sent: every request is for a whole line,
+and every read returns two beats. The cluster must take lines on
+``cl_rdat`` and responses on ``cl_rdat_rsp`` without waiting for a snoop or
+for the acceptance of any of its own requests on ``cl_req``, such as the
+WriteBack of a victim. Entries are freed only after their lines and
+responses are taken, so such a wait can deadlock once a slice is full.
 
 Home node map
 -------------

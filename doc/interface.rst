@@ -25,7 +25,7 @@ Conventions
   means edge *e + n*.
 * The line address ``A`` is the byte address bits [47:6] (42 bits). Every
   request is for one whole 64-byte line, so CHI addresses leave the engine
-  with bits [5:0] at zero.
+  with bits [5:0] at zero and with Size 6.
 * Reserved fields are driven 0 and ignored on input.
 * A transaction ID (TxnID) is ``{slice[2:0], entry[5:0]}`` in bits [8:0] of
   the 12-bit CHI field. Bits [11:9] are 0.
@@ -136,7 +136,7 @@ Cluster request (``cl_req_``)
      - request kind, table below
    * - [17:15]
      - size
-     - CHI Size, passed through (6 for a whole line)
+     - kept in the tracker record but not sent; the cluster should send 6
    * - [21:18]
      - memattr
      - CHI MemAttr, passed through
@@ -149,6 +149,11 @@ Cluster request (``cl_req_``)
 
 Bits [63:0] are the request record that the tracker keeps. The cluster must
 not have two requests with one tag outstanding.
+
+The engine sends Size 6 in every request flit, whatever the size field holds.
+The interface has no byte address within a line, and a CHI read of 32 bytes
+or less returns a single data flit on a 256-bit port, which the read-data
+buffer would wait for in vain.
 
 .. list-table:: Request opcodes
    :header-rows: 1
@@ -273,7 +278,8 @@ Read data return (``cl_rdat_``)
    * - ``cl_rdat_ready``
      - in
      - 1
-     - must not wait on ``cl_snp_valid`` or on any snoop
+     - must not wait on ``cl_snp_valid``, on any snoop, or on the acceptance
+       of any ``cl_req`` transfer
    * - ``cl_rdat_data``
      - out
      - 256
@@ -295,7 +301,8 @@ Read data return (``cl_rdat_``)
      - 2
      - CHI RespErr of the CompData
 
-Every read returns exactly two transfers, beat 0 and then beat 1, and the
+Every read returns exactly two transfers (the request's size field does not
+change this), beat 0 and then beat 1, and the
 engine keeps ``cl_rdat_valid`` high between them, so with ``cl_rdat_ready``
 high the two beats take two consecutive cycles. Beats of different lines never
 interleave. When the two CompData beats of a line carry different Resp or
@@ -318,7 +325,8 @@ Response return (``cl_rdat_rsp_``)
    * - ``cl_rdat_rsp_ready``
      - in
      - 1
-     - must not wait on any snoop
+     - must not wait on any snoop, or on the acceptance of any ``cl_req``
+       transfer
    * - ``cl_rdat_rsp_tag``
      - out
      - 11
@@ -517,7 +525,9 @@ CHI request-node port (``chi_``)
      -
 
 The ``chi_rx*_flitpend`` inputs are not used, because the engine's receive
-registers are never clock gated. The engine drives ``chi_txreq_flitpend`` and
+registers are never clock gated. Of the received flits, the engine ignores
+QoS, TgtID and TxnID bits [11:9], and also a data flit's SrcID, CCID and
+DataID bit 0 and a response's FwdState. The engine drives ``chi_txreq_flitpend`` and
 ``chi_txrsp_flitpend`` high whenever its transmit link is running.
 
 Flit fields follow CHI Issue E widths with 7-bit node IDs. Fields that the
@@ -546,7 +556,7 @@ engine does not use are left out, so the flits are packed as follows.
      - from the request opcode table
    * - [39:37]
      - Size
-     - request size
+     - 6 (a whole line)
    * - [87:40]
      - Addr
      - ``{A, 6'b0}``
@@ -667,7 +677,8 @@ A 32-bit AHB-Lite slave on ``clk``: ``ahb_hsel``, ``ahb_haddr[11:0]``,
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``
 and ``ahb_hready`` in; ``ahb_hreadyout``, ``ahb_hresp`` and
 ``ahb_hrdata[31:0]`` out. HBURST, HPROT and HMASTLOCK are not needed and are
-not ports. Word accesses (HSIZE 2) to a listed register complete with OKAY.
+not ports. Only ``ahb_htrans[1]`` is read, since SEQ and NONSEQ transfers are treated
+alike. Word accesses (HSIZE 2) to a listed register complete with OKAY.
 Any other access (another size, or an address that is not listed) gets the
 two-cycle ERROR response and changes nothing. Outside reset, accesses have no
 wait state.
@@ -695,6 +706,14 @@ full. A request for a slice that has no free entry waits at the head of the
 ingress and blocks those behind it, so with random addresses one full slice
 can hold up the others (this is the main limit of the random-address
 throughput).
+
+Entries are freed only after the cluster has taken their lines and
+responses, so the cluster must take them without waiting for ``cl_req``.
+For example, a cluster that holds ``cl_rdat_ready`` low until its WriteBack
+of a dirty victim is accepted deadlocks as soon as that WriteBack, or a
+request ahead of it, maps to a slice whose 64 entries all hold lines that
+wait on ``cl_rdat``. This is why ``cl_rdat_ready`` and ``cl_rdat_rsp_ready``
+must not depend on the acceptance of any ``cl_req`` transfer.
 
 Read data
 ~~~~~~~~~
@@ -838,6 +857,12 @@ with an opcode that only travels the other way (SnpResp, CompAck,
 SnpRespFwded). Any other RSP opcode (0x0, and 0xA and above) and any DAT opcode
 but CompData sets ``ERROR.opcode`` and is dropped.
 
+The engine takes read data as CompData only. CHI also lets a home node
+answer a read with separate data and response (DataSepResp from memory and
+RespSepData from the home), which this engine does not support: both set
+``ERROR.opcode`` and are dropped, and the read never completes. The home
+nodes must therefore answer this engine's reads with CompData.
+
 Link layer
 ~~~~~~~~~~
 
@@ -907,9 +932,22 @@ Reset
 -----
 
 ``rst_n`` resets the whole engine, which has one clock domain. Every request,
-snoop and credit in flight is lost. The CHI link partner shares ``rst_n``, so
-no flit or link credit from before a reset survives it, and the cluster must
-treat every request outstanding at the reset as lost.
+snoop and credit in flight is lost, and the cluster must treat every request
+outstanding at the reset as lost. The CHI link partner shares ``rst_n``, so no
+flit or link credit on the link survives a reset.
+
+The home nodes and memory are not reset with the engine, since they serve
+other engines, so answers to the engine's earlier transactions can still be
+on their way after a reset. The link partner must keep the links down after
+a reset (``chi_txlinkactiveack`` and ``chi_rxlinkactivereq`` low) until every
+transaction that the engine issued before the reset has completed in the
+system. Meanwhile it completes them on the engine's behalf: it takes and
+discards their responses, data and PCrdGrants, sends the CompAck that a read,
+CleanUnique or MakeUnique owes, and answers snoops to the engine with SnpResp
+and an invalid state. No message of an earlier transaction then reaches the
+engine, and a TxnID that is used again after the reset never matches one.
+Requests taken from the cluster meanwhile wait in their entries until the
+transmit link runs.
 
 While ``rst_n`` is low, and from the first edge of ``clk`` after it falls,
 ``cl_req_ready`` and ``cl_snprsp_ready`` are low, all ``valid``, ``flitv``,
@@ -977,6 +1015,15 @@ free for a snoop that arrives within a few cycles of the first CompData beat
 of its line. A snoop is forwarded only while the slice holds a
 forwarded-snoop credit, so a snoop that is no longer deferred may still wait
 for ``cl_snp``.
+
+We also checked MakeUnique, which a cluster may send without holding the
+line, with the cluster taking its Comp late on ``cl_rdat_rsp``. The model
+passes with the rules above. An engine that sends CompAck when the Comp
+arrives, and does not defer the snoop, leaves two owners: the other agent's
+snoop reaches the cluster before the Comp. A cluster that holds
+``cl_rdat_ready`` until ``cl_req`` accepts its WriteBack deadlocks once a full
+slice holds ``cl_req_ready`` low, and the cluster as specified does not. For
+this the model's second slice has one entry and the ingress one place.
 
 Two rules above were shown to be needed, not only sufficient. With a pool that
 hands a grant to an entry retried by another key, a request is reissued to a

@@ -87,7 +87,7 @@ Open:
 | command | what it does | time here |
 |---|---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (27 min at 77ff1f9) |
-| `make model` | the two protocol models (Debian's `rumur`), outside CI | 40 s |
+| `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
 | `make slice` | the slice from RTL to GDS and its views for the top | about 4 min on 8 threads (run 009) |
 | `make top` | the top from RTL to GDS | not yet timed end to end |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks | the slice's sign-off run alone takes about 40 min; the whole target has not been run end to end |
