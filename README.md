@@ -9,7 +9,7 @@ Snoops are resolved against the requests in flight in one cycle. The design
 is ASAP7 at 900 MHz: a top `sawatch_rnf` with eight copies of the hardened
 slice `rnf_slice` (64 entries and eight register-file macros each).
 
-![the top level, placed with its eight slices](doc/images/sawatch_rnf_placed.png)
+![the routed top level with its eight slices](doc/images/sawatch_rnf.png)
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
