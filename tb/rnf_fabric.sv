@@ -5,7 +5,9 @@
 // per request: CompData from the home or from memory, Comp, DBIDResp and CompDBIDResp,
 // or a RetryAck with its PCrdGrant. It keeps the link credits of all five channels,
 // checks the engine's side of them, and sends snoops and any flit that a test asks for.
-// It is reset with the engine, as the specification requires of the link partner.
+// By default the whole model is reset with the engine. With homes_survive set, only the
+// link partner is: the home nodes and memory go on, and the partner completes the earlier
+// transactions itself before it raises the links again (unless reset_drain is cleared).
 module rnf_fabric
   import rnf_tb_pkg::*;
 (
@@ -82,6 +84,11 @@ module rnf_fabric
   bit scripted;
   int txack_delay;
   bit [6:0] engine_node_id;
+  bit homes_survive;
+  bit reset_drain;
+  bit memory_data;
+  int separate_percent;
+  int response_lag;
 
   // link state
   logic txlinkactiveack_q;
@@ -130,6 +137,16 @@ module rnf_fabric
   bit [3:0] forced_type[bit [41:0]];
   bit forced_manual[bit [41:0]];
   bit [11:0] last_txnid[bit [41:0]];
+
+  // drain of the earlier transactions after a reset
+  bit in_reset;
+  bit draining;
+  int drain_start;
+  int drain_end;
+  int drained_flits;
+  int drained_acks;
+  int drained_snoops;
+  bit ack_owed[bit [18:0]];
 
   // ids
   bit [11:0] next_dbid[128];
@@ -188,9 +205,14 @@ module rnf_fabric
     txack_delay = 1;
     engine_node_id = 7'h01;
     scripted = 0;
+    homes_survive = 0;
+    reset_drain = 1;
+    memory_data = 0;
+    separate_percent = 0;
+    response_lag = 30;
   endfunction
 
-  function automatic void clear_state();
+  function automatic void clear_link();
     txlinkactiveack_q = 0;
     txreq_lcrdv_q = 0;
     txrsp_lcrdv_q = 0;
@@ -217,6 +239,9 @@ module rnf_fabric
     snp_sent = 0;
     rsp_send_time.delete();
     dat_send_time.delete();
+  endfunction
+
+  function automatic void clear_homes();
     rsp_schedule.delete();
     dat_schedule.delete();
     snp_schedule.delete();
@@ -233,12 +258,25 @@ module rnf_fabric
     for (int node = 0; node < 128; node++) next_dbid[node] = 12'(node * 32);
     recent_count = 0;
     data_count = 0;
+    ack_owed.delete();
+    draining = 0;
+  endfunction
+
+  function automatic void clear_state();
+    clear_link();
+    clear_homes();
   endfunction
 
   initial begin
     rng = new(64'h0F0F_1234);
     errors = 0;
     reset_seen = 0;
+    in_reset = 0;
+    drain_start = -1;
+    drain_end = -1;
+    drained_flits = 0;
+    drained_acks = 0;
+    drained_snoops = 0;
     next_snoop_txnid = 12'h000;
     requests_seen = 0;
     retries_sent = 0;
@@ -400,19 +438,36 @@ module rnf_fabric
         bit [1:0] resperr = draw_resperr();
         bit swap = rng.chance(beat_swap_percent);
         int second = latency + 1 + rng.below(beat_gap_max + 1);
-        for (int beat = 0; beat < 2; beat++) begin
+        bit separate = separate_percent > 0 && rng.chance(separate_percent);
+        // A Size of 32 bytes or less fits one beat of the 256-bit data port.
+        int beats = flit[39:37] <= 3'd5 ? 1 : 2;
+        for (int beat = 0; beat < beats; beat++) begin
           bit [2:0] beat_resp = resp;
           bit [1:0] beat_resperr = resperr;
+          bit [255:0] data;
           if (rng.chance(10)) beat_resp = 3'(rng.below(8));
           if (rng.chance(resperr_percent)) beat_resperr = draw_resperr();
-          batch.push_back(message_of(1, make_dat(source, txnid, home, DAT_COMPDATA, beat_resperr, beat_resp, dbid,
-                                                 1'(beat), rng.wide()),
-                                     ((beat == 1) ^ swap) ? second - 1 : latency - 1));
+          data = memory_data ? line_data(line, 1'(beat)) : rng.wide();
+          // DataSepResp comes from memory, and its DBID is not the one that the CompAck takes.
+          if (separate)
+            batch.push_back(message_of(1, make_dat(home ^ 7'h40, txnid, home, DAT_DATASEPRESP, beat_resperr, beat_resp,
+                                                   ~dbid, 1'(beat), data),
+                                       ((beat == 1) ^ swap) ? second - 1 : latency - 1));
+          else
+            batch.push_back(message_of(1, make_dat(source, txnid, home, DAT_COMPDATA, beat_resperr, beat_resp, dbid,
+                                                   1'(beat), data),
+                                       ((beat == 1) ^ swap) ? second - 1 : latency - 1));
         end
+        if (separate)
+          batch.push_back(message_of(0, 318'(make_rsp(home, txnid, RSP_RESPSEPDATA, 2'b00, resp, dbid, 4'h0)),
+                                     latency - 1 + response_lag));
+        ack_owed[{home, dbid}] = 1;
       end
       CLASS_ACKED: begin
+        bit [11:0] dbid = take_dbid(home);
         batch.push_back(message_of(0, 318'(make_rsp(home, txnid, RSP_COMP, draw_resperr(), 3'(rng.below(8)),
-                                                    take_dbid(home), 4'h0)), latency - 1));
+                                                    dbid, 4'h0)), latency - 1));
+        ack_owed[{home, dbid}] = 1;
       end
       CLASS_DATALESS: begin
         batch.push_back(message_of(0, 318'(make_rsp(home, txnid, RSP_COMP, draw_resperr(), 3'(rng.below(8)),
@@ -543,13 +598,68 @@ module rnf_fabric
     end
   endfunction
 
+  // The homes keep what they were sending, with any flit that the reset cut off, and a
+  // line held by a test is let go.
+  function automatic void keep_homes();
+    bit [41:0] lines[$];
+    if (rsp_valid_q) rsp_queue.push_front(rsp_flit_q);
+    if (dat_valid_q) dat_queue.push_front(dat_flit_q);
+    if (snp_valid_q) snp_queue.push_front(snp_flit_q);
+    foreach (held[line]) lines.push_back(line);
+    foreach (lines[index]) release_line(lines[index]);
+    hold_mode.delete();
+    if (reset_drain) begin
+      draining = 1;
+      drain_start = cycle;
+    end
+  endfunction
+
+  // While the links are down the partner takes every message of the earlier transactions and
+  // answers every snoop with SnpResp I. Once the homes have nothing more to send, it sends the
+  // CompAcks still owed and lets the links come up.
+  function automatic void drain_step();
+    drained_flits += rsp_queue.size() + dat_queue.size();
+    drained_snoops += snp_queue.size();
+    rsp_queue.delete();
+    dat_queue.delete();
+    snp_queue.delete();
+    if (scheduled_count > 0) return;
+    drained_acks += ack_owed.num();
+    ack_owed.delete();
+    draining = 0;
+    drain_end = cycle;
+    $display("link partner took %0d flits, sent %0d CompAcks and answered %0d snoops from cycle %0d to %0d",
+             drained_flits, drained_acks, drained_snoops, drain_start, drain_end);
+  endfunction
+
+  function automatic void take_due();
+    if (rsp_schedule.exists(cycle)) begin
+      foreach (rsp_schedule[cycle][index]) rsp_queue.push_back(rsp_schedule[cycle][index]);
+      scheduled_count -= rsp_schedule[cycle].size();
+      rsp_schedule.delete(cycle);
+    end
+    if (dat_schedule.exists(cycle)) begin
+      foreach (dat_schedule[cycle][index]) dat_queue.push_back(dat_schedule[cycle][index]);
+      scheduled_count -= dat_schedule[cycle].size();
+      dat_schedule.delete(cycle);
+    end
+    if (snp_schedule.exists(cycle)) begin
+      foreach (snp_schedule[cycle][index]) snp_queue.push_back(snp_schedule[cycle][index]);
+      scheduled_count -= snp_schedule[cycle].size();
+      snp_schedule.delete(cycle);
+    end
+  endfunction
+
   always @(posedge clk) begin
-    rxlinkactivereq_q <= link_enable;
     if (rst_n !== 1'b1) begin
+      if (homes_survive && reset_seen && !in_reset) keep_homes();
+      in_reset = 1;
       reset_seen = 1;
-      clear_state();
+      if (homes_survive) clear_link();
+      else clear_state();
     end else if (reset_seen) begin
       bit running;
+      in_reset = 0;
       running = link_running();
 
       // transmit link
@@ -560,7 +670,7 @@ module rnf_fabric
       link_running_edges = running ? link_running_edges + 1 : 0;
       if (link_running_edges > 2 && txreq_flitpend !== 1'b1) fail("chi_txreq_flitpend low while the link runs");
       if (link_running_edges > 2 && txrsp_flitpend !== 1'b1) fail("chi_txrsp_flitpend low while the link runs");
-      if (txlinkactivereq === 1'b1 && !txlinkactiveack_q) begin
+      if (txlinkactivereq === 1'b1 && !txlinkactiveack_q && !draining) begin
         txack_count++;
         if (txack_count >= txack_delay) txlinkactiveack_q <= 1;
       end
@@ -578,6 +688,7 @@ module rnf_fabric
         if (txrsp_flitpend !== 1'b1) fail("TXRSP flit without chi_txrsp_flitpend");
         if (txrsp_credits == 0) fail("TXRSP flit without a link credit");
         else txrsp_credits--;
+        if (txrsp_flit[34:30] == RSP_COMPACK) ack_owed.delete({txrsp_flit[10:4], txrsp_flit[29:18]});
       end
 
       // Credits count from the edge at which the engine samples them, so that a flit
@@ -598,24 +709,12 @@ module rnf_fabric
       end
       check_stall("RXRSP", rsp_send_time);
       check_stall("RXDAT", dat_send_time);
+    end
 
-      // due messages
-      if (rsp_schedule.exists(cycle)) begin
-        foreach (rsp_schedule[cycle][index]) rsp_queue.push_back(rsp_schedule[cycle][index]);
-        scheduled_count -= rsp_schedule[cycle].size();
-        rsp_schedule.delete(cycle);
-      end
-      if (dat_schedule.exists(cycle)) begin
-        foreach (dat_schedule[cycle][index]) dat_queue.push_back(dat_schedule[cycle][index]);
-        scheduled_count -= dat_schedule[cycle].size();
-        dat_schedule.delete(cycle);
-      end
-      if (snp_schedule.exists(cycle)) begin
-        foreach (snp_schedule[cycle][index]) snp_queue.push_back(snp_schedule[cycle][index]);
-        scheduled_count -= snp_schedule[cycle].size();
-        snp_schedule.delete(cycle);
-      end
+    // due messages, which surviving homes send in reset too
+    if (reset_seen && (rst_n === 1'b1 || homes_survive)) take_due();
 
+    if (rst_n === 1'b1 && reset_seen) begin
       // random snoops
       if (snoop_permille > 0 && rng.below(1000) < snoop_permille && snp_queue.size() < 4) begin
         // Half aim at lines whose data has just gone out, so that the snoop meets a deferring entry.
@@ -628,7 +727,11 @@ module rnf_fabric
         else line = rng.line();
         void'(send_snoop(line, 0));
       end
+    end
 
+    if (draining) drain_step();
+
+    if (rst_n === 1'b1 && reset_seen) begin
       // receive channels
       rsp_valid_q <= 0;
       dat_valid_q <= 0;
@@ -658,6 +761,7 @@ module rnf_fabric
         snp_sent++;
       end
     end
+    rxlinkactivereq_q <= link_enable && !draining;
   end
 
 endmodule

@@ -107,6 +107,10 @@ module rnf_scoreboard
     bit [1:0][1:0]   resperr;
     int              t_first_data;
     int              t_line_in;
+    bit              separate;
+    bit              compdata;
+    bit              got_response;
+    int              t_response;
     int              beats_out;
     int              t_beat0_valid;
     int              t_beat1;
@@ -150,6 +154,7 @@ module rnf_scoreboard
   int errors;
   bit reset_acted;
   int reset_edges;
+  bit check_memory;
 
   // configuration, from the register writes seen
   bit [6:0] node_id;
@@ -279,6 +284,7 @@ module rnf_scoreboard
     errors = 0;
     reset_acted = 0;
     reset_edges = 0;
+    check_memory = 0;
     next_request = 0;
     next_snoop = 0;
     accepted_count = 0;
@@ -346,7 +352,8 @@ module rnf_scoreboard
   function automatic line_history_t history_of(input bit [41:0] line, input int index);
     line_history_t none;
     none = '{txnid: -1, t_accept: -1, t_issue: -1, t_retry: -1, t_reissue: -1, t_first_data: -1,
-             t_beat0_valid: -1, t_beat0: -1, t_beat1: -1, t_comp_in: -1, t_comp_out: -1, t_ack: -1, t_done: -1};
+             t_beat0_valid: -1, t_beat0: -1, t_beat1: -1, t_comp_in: -1, t_comp_out: -1, t_response: -1,
+             t_ack: -1, t_done: -1};
     if (line_requests.exists(line)) begin
       if (index < line_requests[line].size()) return request_history[line_requests[line][index]];
     end
@@ -395,7 +402,8 @@ module rnf_scoreboard
     line_history_t entry;
     if (!request_history.exists(id)) begin
       entry = '{txnid: -1, t_accept: -1, t_issue: -1, t_retry: -1, t_reissue: -1, t_first_data: -1,
-                t_beat0_valid: -1, t_beat0: -1, t_beat1: -1, t_comp_in: -1, t_comp_out: -1, t_ack: -1, t_done: -1};
+                t_beat0_valid: -1, t_beat0: -1, t_beat1: -1, t_comp_in: -1, t_comp_out: -1, t_response: -1,
+                t_ack: -1, t_done: -1};
       line_requests[requests[id].line].push_back(id);
     end else entry = request_history[id];
     entry.txnid = requests[id].issued ? int'(requests[id].txnid) : -1;
@@ -406,6 +414,7 @@ module rnf_scoreboard
     entry.t_beat1 = requests[id].t_beat1;
     entry.t_comp_in = requests[id].t_comp_in;
     entry.t_comp_out = requests[id].t_comp_out;
+    entry.t_response = requests[id].t_response;
     request_history[id] = entry;
   endfunction
 
@@ -509,6 +518,7 @@ module rnf_scoreboard
       request.t_beat1 = -1;
       request.t_comp_in = -1;
       request.t_comp_out = -1;
+      request.t_response = -1;
       request.ack_expected = exp_comp_ack(request.op);
       if (tag_owner[request.tag] >= 0) fail($sformatf("bench reused tag %0d while outstanding", request.tag));
       tag_owner[request.tag] = request.id;
@@ -572,6 +582,9 @@ module rnf_scoreboard
         int other = txn_owner[txnid[8:0]];
         if (!requests[other].cluster_done)
           fail($sformatf("TXREQ TxnID 0x%03h still in use by tag %0d", txnid, requests[other].tag));
+        else if (requests[other].separate && !requests[other].got_response)
+          fail($sformatf("TXREQ TxnID 0x%03h reused while the RespSepData of tag %0d is on its way", txnid,
+                         requests[other].tag));
       end
       txn_owner[txnid[8:0]] = id;
       requests[id].issued = 1;
@@ -608,8 +621,9 @@ module rnf_scoreboard
 
     if (flit[36:30] != chi_opcode(requests[id].op))
       fail($sformatf("TXREQ Opcode 0x%02h for request opcode %0d", flit[36:30], requests[id].op));
-    if (flit[39:37] != requests[id].record[17:15])
-      fail($sformatf("TXREQ Size %0d, request has %0d", flit[39:37], requests[id].record[17:15]));
+    if (flit[39:37] != 3'd6)
+      fail($sformatf("TXREQ Size %0d for a request of size %0d, not 6 (a whole line)", flit[39:37],
+                     requests[id].record[17:15]));
     if (flit[97:94] != requests[id].record[21:18])
       fail($sformatf("TXREQ MemAttr 0x%01h, request has 0x%01h", flit[97:94], requests[id].record[21:18]));
     if (flit[98] != snp_attr(requests[id].op)) fail($sformatf("TXREQ SnpAttr %0d for opcode %0d", flit[98],
@@ -671,19 +685,21 @@ module rnf_scoreboard
       pool_grant({flit[17:11], flit[58:55]});
       return;
     end
-    if (opcode == 5'h00 || opcode > RSP_SNPRESPFWDED) begin
+    if (opcode == 5'h00 || (opcode > RSP_SNPRESPFWDED && opcode != RSP_RESPSEPDATA)) begin
       raise_error(ERROR_OPCODE);
       return;
     end
     if (txnid[11:9] == 3'b000) id = txn_owner[txnid[8:0]];
-    if (!fetch(id, request) || !request.issued || request.cluster_done) begin
+    // The RespSepData of a read may come after the cluster has taken the line.
+    if (!fetch(id, request) || !request.issued ||
+        (request.cluster_done && !(opcode == RSP_RESPSEPDATA && request.separate && !request.got_response))) begin
       unexpected($sformatf("RSP opcode 0x%02h for TxnID 0x%03h with no entry expecting it", opcode, txnid));
       return;
     end
     case (opcode)
       RSP_RETRYACK: begin
         if (requests[id].reissued || requests[id].waiting_retry || requests[id].beats_in != 0 ||
-            requests[id].rsp_in != 0) begin
+            requests[id].rsp_in != 0 || requests[id].got_response) begin
           unexpected("RetryAck to a reissue or after a response");
           return;
         end
@@ -737,6 +753,22 @@ module rnf_scoreboard
         end
         note_line(id);
       end
+      RSP_RESPSEPDATA: begin
+        if (requests[id].kind != CLASS_READ || requests[id].waiting_retry || requests[id].got_response ||
+            requests[id].compdata) begin
+          unexpected($sformatf("RespSepData that tag %0d does not expect", requests[id].tag));
+          return;
+        end
+        requests[id].separate = 1;
+        requests[id].got_response = 1;
+        requests[id].t_response = cycle;
+        requests[id].ack_keyed = 1;
+        requests[id].ack_key = {flit[17:11], flit[54:43]};
+        if (ack_owner.exists(requests[id].ack_key))
+          fail($sformatf("bench error: CompAck key %h given twice", requests[id].ack_key));
+        ack_owner[requests[id].ack_key] = id;
+        note_line(id);
+      end
       default: unexpected($sformatf("RSP opcode 0x%02h to TxnID 0x%03h", opcode, txnid));
     endcase
   endfunction
@@ -750,18 +782,25 @@ module rnf_scoreboard
     int id = -1;
     if (chi_rxdat_flitv !== 1'b1) return;
     last_rxdat = cycle;
-    if (flit[40:37] != DAT_COMPDATA) begin
+    if (flit[40:37] != DAT_COMPDATA && flit[40:37] != DAT_DATASEPRESP) begin
       raise_error(ERROR_OPCODE);
       return;
     end
     if (txnid[11:9] == 3'b000) id = txn_owner[txnid[8:0]];
     if (!fetch(id, request) || !request.issued || request.kind != CLASS_READ || request.waiting_retry ||
         request.beats_in[beat] || request.cluster_done) begin
-      unexpected($sformatf("CompData for TxnID 0x%03h with no read expecting it", txnid));
+      unexpected($sformatf("data for TxnID 0x%03h with no read expecting it", txnid));
       return;
     end
-    if (requests[id].beats_in == 2'b00) begin
-      requests[id].t_first_data = cycle;
+    // One read takes either CompData or DataSepResp with RespSepData, never a mix.
+    if (flit[40:37] == DAT_DATASEPRESP ? request.compdata : request.separate) begin
+      unexpected($sformatf("DAT opcode 0x%01h for TxnID 0x%03h after the other kind of data", flit[40:37], txnid));
+      return;
+    end
+    if (flit[40:37] == DAT_DATASEPRESP) requests[id].separate = 1;
+    else requests[id].compdata = 1;
+    if (requests[id].beats_in == 2'b00) requests[id].t_first_data = cycle;
+    if (requests[id].beats_in == 2'b00 && requests[id].compdata) begin
       requests[id].ack_keyed = 1;
       requests[id].ack_key = {flit[36:30], flit[57:46]};
       if (ack_owner.exists(requests[id].ack_key))
@@ -828,6 +867,8 @@ module rnf_scoreboard
       id = ack_owner[key];
       if (requests[id].kind == CLASS_READ && !(requests[id].beats_out == 2 && requests[id].t_beat1 < cycle))
         fail($sformatf("CompAck for tag %0d before the cluster took its line", requests[id].tag));
+      if (requests[id].separate && !(requests[id].got_response && requests[id].t_response < cycle))
+        fail($sformatf("CompAck for tag %0d before its RespSepData", requests[id].tag));
       if (requests[id].kind == CLASS_ACKED && !(requests[id].rsp_out == 1 && requests[id].t_comp_out < cycle))
         fail($sformatf("CompAck for tag %0d before the cluster took its Comp", requests[id].tag));
       ack_owner.delete(key);
@@ -893,6 +934,9 @@ module rnf_scoreboard
     if (!fetch(id, request) || request.kind != CLASS_READ || request.beats_out != int'(cl_rdat_beat)) return;
     if (cl_rdat_data !== requests[id].data[cl_rdat_beat])
       fail($sformatf("cl_rdat data of tag %0d beat %0d differs from CompData", cl_rdat_tag, cl_rdat_beat));
+    if (check_memory && cl_rdat_data !== line_data(requests[id].line, cl_rdat_beat))
+      fail($sformatf("cl_rdat beat %0d of tag %0d does not hold line %h", cl_rdat_beat, cl_rdat_tag,
+                     requests[id].line));
     if (cl_rdat_resp !== requests[id].resp[cl_rdat_beat])
       fail($sformatf("cl_rdat_resp %0d of tag %0d beat %0d, CompData had %0d", cl_rdat_resp, cl_rdat_tag,
                      cl_rdat_beat, requests[id].resp[cl_rdat_beat]));

@@ -19,7 +19,11 @@ package rnf_tb_pkg;
   localparam bit [4:0] RSP_PCRDGRANT = 5'h07;
   localparam bit [4:0] RSP_READRECEIPT = 5'h08;
   localparam bit [4:0] RSP_SNPRESPFWDED = 5'h09;
+  localparam bit [4:0] RSP_RESPSEPDATA = 5'h0B;
+
+  // DAT opcodes
   localparam bit [3:0] DAT_COMPDATA = 4'h4;
+  localparam bit [3:0] DAT_DATASEPRESP = 4'hB;
 
   // cluster opcodes
   localparam bit [3:0] OP_READNOSNP = 4'd0;
@@ -134,6 +138,18 @@ package rnf_tb_pkg;
     return line ^ pattern;
   endfunction
 
+  // Memory contents of a line, so that a beat can be traced to the line it came from.
+  function automatic bit [255:0] line_data(input bit [41:0] line, input bit beat);
+    bit [255:0] value;
+    bit [63:0] mix = {21'h0, line, beat} * 64'h9E37_79B9_7F4A_7C15;
+    for (int k = 0; k < 4; k++) begin
+      mix = mix ^ (mix >> 29);
+      mix = mix * 64'hBF58_476D_1CE4_E5B9;
+      value[64*k +: 64] = mix ^ (mix >> 32);
+    end
+    return value;
+  endfunction
+
   // times of one request and of one snoop, -1 until they happen
   typedef struct {
     int txnid;
@@ -147,6 +163,7 @@ package rnf_tb_pkg;
     int t_beat1;
     int t_comp_in;
     int t_comp_out;
+    int t_response;
     int t_ack;
     int t_done;
   } line_history_t;

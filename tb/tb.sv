@@ -15,6 +15,7 @@ module tb;
   int seed;
   int max_cycles;
   int corrupt_beat;
+  int drain;
 
   logic clk;
   logic rst_n;
@@ -346,6 +347,8 @@ module tb;
   localparam int AT_COMP_IN = 6;
   localparam int AT_COMP_OUT = 7;
   localparam int AT_DONE = 8;
+  localparam int AT_RESPONSE = 9;
+  localparam int AT_ACK = 10;
 
   // A snoop that is not deferred must reach cl_snp within this many cycles of its flit.
   localparam int FORWARD_LIMIT = 20;
@@ -387,6 +390,8 @@ module tb;
       AT_BEAT1: return history.t_beat1;
       AT_COMP_IN: return history.t_comp_in;
       AT_COMP_OUT: return history.t_comp_out;
+      AT_RESPONSE: return history.t_response;
+      AT_ACK: return history.t_ack;
       default: return history.t_done;
     endcase
   endfunction
@@ -693,6 +698,7 @@ module tb;
     ahb.write(REG_HNMAP, 32'h0000_0320);
     for (int slice = 0; slice < 8; slice++) cluster.push(OP_READUNIQUE, line_in(slice));
     wait_idle(500);
+    read_sizes();
   endtask
 
   // Snoops against every entry state of the specification's table.
@@ -789,20 +795,7 @@ module tb;
     wait_idle(400);
 
     // CleanUnique and MakeUnique after their Comp, with cl_rdat_rsp_ready held low
-    for (int op = OP_CLEANUNIQUE; op <= OP_MAKEUNIQUE; op++) begin
-      line = line_in(7);
-      cluster.rsp_stop = 1;
-      cluster.push(4'(op), line);
-      wait_line(line, 0, AT_COMP_IN, 100, "after Comp");
-      repeat (30) @(posedge clk);
-      send_snoop_now(line, key);
-      expect_held_back(key, 100, "after Comp");
-      cluster.rsp_stop = 0;
-      wait_forward(key, 60, "after the Comp");
-      if (snoop_times(key).t_forward <= line_time(line, 0, AT_COMP_OUT))
-        fail("deferred snoop reached cl_snp before the Comp was taken");
-      wait_idle(400);
-    end
+    snoop_while_comp_waits();
 
     // writes and the other dataless requests never defer
     for (int op = OP_EVICT; op <= OP_WRITEEVICTFULL; op++) begin
@@ -1217,6 +1210,8 @@ module tb;
     for (int index = 0; index < 64; index++) cluster.push(4'(rng.below(7)), line_in(index % 8));
     busy_traffic(300);
     wait_idle(1000);
+
+    reset_with_homes_running();
   endtask
 
   // One address phase of NODE with chosen qualifiers.
@@ -1438,6 +1433,8 @@ module tb;
       fabric.release_line(line);
       wait_idle(400);
     end
+
+    read_receipts();
 
     // Every entry of every slice holds a request, and each gets a message its state does
     // not expect: Comp to reads, CompDBIDResp to writes after their Comp, and CompData to
@@ -1849,6 +1846,225 @@ module tb;
              scoreboard.snoop_forward_count, fabric.retries_sent);
   endtask
 
+  // An engine reset with reads outstanding at memory while the homes go on. The link partner
+  // completes the earlier transactions before it raises the links, so the new requests, which
+  // reuse their TxnIDs, must get only their own lines. With +drain=0 the partner raises the
+  // links at once and passes the late messages on, and the scoreboard must catch stale data.
+  task automatic reset_with_homes_running();
+    bit [41:0] base = rng.line();
+    bit [41:0] fresh = rng.line();
+    bit old_txnid[int];
+    int reused = 0;
+    int link_up = -1;
+    localparam int REQUESTS = 96;
+    fabric.homes_survive = 1;
+    fabric.memory_data = 1;
+    scoreboard.check_memory = 1;
+    fabric.retry_percent = 10;
+    fabric.snoop_permille = 20;
+    cluster.rdat_ready_percent = 50;
+
+    // a few quick transactions in flight at the reset, the rest at memory
+    for (int index = 0; index < REQUESTS; index++) begin
+      int draw = rng.below(100);
+      bit [3:0] op = draw < 70 ? 4'(rng.below(5)) : draw < 85 ? 4'(5 + rng.below(2)) : 4'(11 + rng.below(5));
+      fabric.latency_min = index < 24 ? 20 : 700;
+      fabric.latency_max = index < 24 ? 300 : 900;
+      while (cluster.waiting() > 1) @(posedge clk);
+      cluster.push(op, spread_line(base, index));
+      @(posedge clk);
+    end
+    repeat (120) @(posedge clk);
+    for (int index = 0; index < REQUESTS; index++) begin
+      line_history_t history = scoreboard.history_of(spread_line(base, index), 0);
+      if (history.txnid >= 0 && history.t_done < 0) old_txnid[history.txnid] = 1;
+    end
+    $display("reset at cycle %0d with %0d requests outstanding, %0d of them issued", cycle,
+             scoreboard.outstanding_requests(), old_txnid.num());
+    assert_reset(0.37);
+    repeat (5) @(posedge clk);
+    release_reset();
+
+    // new lines in the same slices, so that they take the same entries
+    fabric.latency_min = 100;
+    fabric.latency_max = 300;
+    fabric.retry_percent = 0;
+    for (int index = 0; index < REQUESTS; index++) cluster.push(4'(rng.below(5)), spread_line(fresh, index));
+    while (link_up < 0 && cycle < 20000) begin
+      @(posedge clk);
+      if (chi_txlinkactiveack === 1'b1 && chi_rxlinkactivereq === 1'b1) link_up = cycle;
+      else if (fabric.reset_drain && !fabric.draining && fabric.drain_end >= 0 && cycle > fabric.drain_end + 8)
+        fail("links still down after the drain");
+    end
+    if (fabric.reset_drain) begin
+      $display("links up at cycle %0d, drain ended at cycle %0d", link_up, fabric.drain_end);
+      if (fabric.drain_end < 0 || link_up <= fabric.drain_end) fail("links raised before the drain ended");
+      if (fabric.drained_flits == 0 || fabric.drained_acks == 0) fail("bench error: nothing left to drain");
+    end
+    fabric.snoop_permille = 0;
+    wait_idle(3000);
+    for (int index = 0; index < REQUESTS; index++) begin
+      line_history_t history = scoreboard.history_of(spread_line(fresh, index), 0);
+      if (history.txnid >= 0 && old_txnid.exists(history.txnid)) begin
+        reused++;
+        old_txnid.delete(history.txnid);
+      end
+    end
+    $display("%0d TxnIDs of the earlier transactions reused, %0d not", reused, old_txnid.num());
+    if (fabric.reset_drain && old_txnid.num() > 0)
+      fail("bench error: some TxnIDs of the earlier transactions were not reused");
+  endtask
+
+  // A CleanUnique or MakeUnique whose Comp waits on cl_rdat_rsp_ready for 1,000 cycles, hit by a
+  // snoop to its line or to a colliding line soon after the Comp. A home that keeps the CHI rules
+  // would not snoop then, but the engine defers the snoop until the entry is freed all the same.
+  task automatic snoop_while_comp_waits();
+    localparam int HOLD = 1000;
+    for (int op = OP_CLEANUNIQUE; op <= OP_MAKEUNIQUE; op++) begin
+      for (int target = 0; target < 2; target++) begin
+        bit [41:0] line = line_in(op + 2 * target);
+        bit [41:0] snooped = target == 0 ? line : colliding_line(line, 2);
+        bit [18:0] key;
+        string name = $sformatf("opcode %0d, snoop to the same line", op);
+        snoop_history_t snoop;
+        int start;
+        if (target == 1) name = $sformatf("opcode %0d, snoop to a colliding line", op);
+        scoreboard.forget_histories();
+        cluster.rsp_stop = 1;
+        cluster.push(4'(op), line);
+        wait_line(line, 0, AT_COMP_IN, 200, name);
+        repeat (10) @(posedge clk);
+        send_snoop_now(snooped, key);
+        start = cycle;
+        while (cycle - start < HOLD) begin
+          @(posedge clk);
+          if (snoop_times(key).t_forward >= 0) begin
+            fail($sformatf("%s: snoop on cl_snp while the Comp waited", name));
+            break;
+          end
+          if (line_time(line, 0, AT_ACK) >= 0) begin
+            fail($sformatf("%s: CompAck sent while the Comp waited", name));
+            break;
+          end
+        end
+        if (cl_rdat_rsp_valid !== 1'b1) fail($sformatf("%s: Comp not offered on cl_rdat_rsp", name));
+        cluster.rsp_stop = 0;
+        wait_forward(key, 60, name);
+        wait_idle(400);
+        snoop = snoop_times(key);
+        $display("%s: Comp in at %0d, taken at %0d, CompAck at %0d, snoop in at %0d, on cl_snp at %0d", name,
+                 line_time(line, 0, AT_COMP_IN), line_time(line, 0, AT_COMP_OUT), line_time(line, 0, AT_ACK),
+                 snoop.t_arrive, snoop.t_forward);
+        if (!(line_time(line, 0, AT_COMP_OUT) < line_time(line, 0, AT_ACK)))
+          fail($sformatf("%s: CompAck not after the Comp was taken", name));
+        if (!(line_time(line, 0, AT_ACK) <= snoop.t_forward))
+          fail($sformatf("%s: snoop forwarded before the entry sent its CompAck", name));
+        if (snoop.t_forward - line_time(line, 0, AT_DONE) > FORWARD_LIMIT)
+          fail($sformatf("%s: snoop forwarded %0d cycles after the entry was freed", name,
+                         snoop.t_forward - line_time(line, 0, AT_DONE)));
+      end
+    end
+  endtask
+
+  // Every read opcode with every size field, all 40 at once. Each request must go out for a
+  // whole line and return two beats. A read sent with a Size of 5 or less gets a single beat
+  // from the home, on which the engine would wait for ever.
+  task automatic read_sizes();
+    bit [41:0] lines[40];
+    int beats_before = scoreboard.read_beat_count;
+    fabric.latency_min = 10;
+    fabric.latency_max = 30;
+    foreach (lines[index]) begin
+      lines[index] = line_in(index % 8);
+      cluster.push_full(4'(index / 8), lines[index], 3'(index % 8), 4'(rng.below(16)));
+    end
+    foreach (lines[index]) begin
+      wait_line(lines[index], 0, AT_DONE, 300, $sformatf("opcode %0d size %0d", index / 8, index % 8));
+      if (line_time(lines[index], 0, AT_DONE) < 0) begin
+        fail("stopped at the first read that did not complete");
+        return;
+      end
+    end
+    if (scoreboard.read_beat_count - beats_before != 80)
+      fail($sformatf("%0d beats on cl_rdat for 40 reads", scoreboard.read_beat_count - beats_before));
+    wait_idle(400);
+  endtask
+
+  // Reads answered with DataSepResp from memory and RespSepData from the home, data first by
+  // 30 cycles and then response first. The line goes to the cluster once both beats are in,
+  // and the CompAck, to the RespSepData's SrcID with its DBID, waits for both beat 1 on cl_rdat
+  // and the RespSepData. A request right behind each read, in the same slice, must not get
+  // its TxnID before the RespSepData has arrived.
+  task automatic test_separate_data();
+    power_on();
+    fabric.latency_min = 20;
+    fabric.latency_max = 40;
+    fabric.separate_percent = 100;
+    fabric.memory_data = 1;
+    scoreboard.check_memory = 1;
+    for (int order = 0; order < 2; order++) begin
+      fabric.response_lag = order == 0 ? 30 : -20;
+      for (int op = 0; op < 5; op++) begin
+        bit [41:0] line = line_in(op);
+        string name = $sformatf("opcode %0d, data first", op);
+        int beat0;
+        if (order == 1) name = $sformatf("opcode %0d, response first", op);
+        scoreboard.forget_histories();
+        cluster.push(4'(op), line);
+        wait_line(line, 0, AT_BEAT1, 300, name);
+        cluster.push(OP_READSHARED, line_in(op));
+        wait_line(line, 0, AT_DONE, 300, name);
+        if (line_time(line, 0, AT_DONE) < 0) begin
+          fail("stopped at the first read that did not complete");
+          return;
+        end
+        beat0 = line_time(line, 0, AT_BEAT0);
+        if (order == 0 && beat0 >= line_time(line, 0, AT_RESPONSE))
+          fail($sformatf("%s: line held back until the RespSepData", name));
+        if (line_time(line, 0, AT_ACK) <= line_time(line, 0, AT_RESPONSE))
+          fail($sformatf("%s: CompAck before the RespSepData", name));
+        wait_idle(400);
+      end
+    end
+  endtask
+
+  // A ReadReceipt to a live read, before its data, between its beats and with the line waiting
+  // on cl_rdat_ready. The engine never sends an ordered request, so each sets ERROR.unexpected
+  // and is dropped, and the read completes as usual.
+  task automatic read_receipts();
+    fabric.latency_min = 10;
+    fabric.latency_max = 30;
+    for (int step = 0; step < 3; step++) begin
+      bit [41:0] lines[5];
+      string when = "before its data";
+      if (step == 1) when = "between its beats";
+      if (step == 2) when = "with its line waiting";
+      scoreboard.forget_histories();
+      foreach (lines[op]) begin
+        lines[op] = line_in(op + step);
+        if (step < 2) fabric.hold(lines[op], step == 0 ? 1 : 2);
+      end
+      cluster.rdat_stop = step == 2;
+      foreach (lines[op]) cluster.push(4'(op), lines[op]);
+      foreach (lines[op]) wait_line(lines[op], 0, step == 0 ? AT_ISSUE : AT_FIRST_DATA, 200, when);
+      repeat (20) @(posedge clk);
+
+      // one at a time, each with its own ERROR bit
+      foreach (lines[op]) begin
+        string name = $sformatf("ReadReceipt to opcode %0d %s", op, when);
+        fabric.send_rsp(7'h20, fabric.last_txnid[lines[op]], RSP_READRECEIPT, 12'h000, 4'h0);
+        check_error_register(ERROR_UNEXPECTED, name);
+        ahb.write(REG_ERROR, 32'h0000_0001);
+        if (step < 2 && line_time(lines[op], 0, AT_BEAT0) >= 0) fail($sformatf("%s: line on cl_rdat early", name));
+      end
+
+      foreach (lines[op]) if (step < 2) fabric.release_line(lines[op]);
+      cluster.rdat_stop = 0;
+      foreach (lines[op]) wait_line(lines[op], 0, AT_DONE, 300, when);
+      wait_idle(200);
+    end
+  endtask
+
   function automatic int all_errors();
     return errors + scoreboard.errors + fabric.errors + cluster.errors + ahb.errors;
   endfunction
@@ -1880,14 +2096,17 @@ module tb;
     seed = 1;
     max_cycles = 25000;
     corrupt_beat = 0;
+    drain = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("corrupt_beat=%d", corrupt_beat));
+    void'($value$plusargs("drain=%d", drain));
     // The models set their own defaults at time 0, so the test starts a moment later.
     #(low_ns * 0.1);
     rng = new(64'(seed) * 64'h9E37 + 64'h7B);
     fabric.seed(seed);
+    fabric.reset_drain = drain != 0;
     cluster.seed(seed);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
@@ -1913,6 +2132,7 @@ module tb;
       "registers": test_registers();
       "ordering": test_ordering();
       "stress": test_stress();
+      "separate_data": test_separate_data();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
