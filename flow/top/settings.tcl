@@ -112,15 +112,17 @@ set band_straps {
   M6 {0.288 0.096 5.4 0.513}
 }
 # Sign-off's IR analysis draws each slice's current from the middle of
-# every M6 supply pin of the slice, so the pin's own resistance up to the
-# nearest M7 strap counts: at an M7 pitch of 10.8 um the slices read 25 mV
-# (3.6%) where the top's own cells read 6 mV. The M7 straps stand 5.4 um
-# apart, at most 2.7 um from any such point, and half as wide as before, so
-# that the buses over the slices keep their M7 tracks.
+# every M6 supply pin of the slice, so the whole slice's 90 mA enters along
+# one column down its middle. From there it runs sideways on M8 to the M9
+# straps under the nearest bump columns, up to 20 um away. At an M7 pitch of
+# 10.8 um the slices read 25 mV (3.6%), at 5.4 um 19.2 mV (2.75%), where the
+# top's own cells read 6 mV. Each net's M7 straps now stand 2.7 um apart, and
+# M8 and M9, which carry nothing else, are 2 um wide (the kit's widest) at
+# a 6 um pitch, a third of each layer for each net instead of a fifth.
 set mesh_straps {
-  M7 {0.288 2.412 5.4 1.0}
-  M8 {1.6 2.4 8.0 2.0}
-  M9 {1.6 2.4 8.0 2.0}
+  M7 {0.288 1.062 2.7 1.0}
+  M8 {2.0 1.0 6.0 2.0}
+  M9 {2.0 1.0 6.0 2.0}
 }
 set cut_pitch {
   M6_M7 {0.34 0.08}
