@@ -6,15 +6,15 @@ rnf_slice,bench_requests_per_kcycle,1000
 rnf_slice,bench_workload_round_trip_cycles,1025
 rnf_slice,bench_workload_window_end_ns,3887
 rnf_slice,bench_workload_window_start_ns,1612
-rnf_slice,cell_area_um2,6024.76
-rnf_slice,core_area_um2,13971.5
-rnf_slice,die_area_um2,14487.4
+rnf_slice,cell_area_um2,5998.47
+rnf_slice,core_area_um2,13950.1
+rnf_slice,die_area_um2,14465.7
 rnf_slice,excepted_endpoints,0
 rnf_slice,exceptions,1
-rnf_slice,hold_slack_ns,0.009529
+rnf_slice,hold_slack_ns,0.011481
 rnf_slice,period_ns,1.111
-rnf_slice,power_mw,63.1798
-rnf_slice,setup_slack_ns,0.114958
-rnf_slice,synth_cells,28721
-rnf_slice,timed_endpoints,48737
-rnf_slice,wire_length_um,302820
+rnf_slice,power_mw,63.2332
+rnf_slice,setup_slack_ns,0.102523
+rnf_slice,synth_cells,28713
+rnf_slice,timed_endpoints,48707
+rnf_slice,wire_length_um,285105
