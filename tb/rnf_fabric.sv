@@ -89,6 +89,8 @@ module rnf_fabric
   bit memory_data;
   int separate_percent;
   int response_lag;
+  bit pcrd_type_high;
+  bit retry_reissue;
 
   // link state
   logic txlinkactiveack_q;
@@ -210,6 +212,8 @@ module rnf_fabric
     memory_data = 0;
     separate_percent = 0;
     response_lag = 30;
+    pcrd_type_high = 0;
+    retry_reissue = 0;
   endfunction
 
   function automatic void clear_link();
@@ -405,7 +409,7 @@ module rnf_fabric
     // retry
     if (allow_retry && (forced || rng.chance(retry_percent))) begin
       bit [6:0] source = home;
-      bit [3:0] pcrdtype = 4'(rng.below(pcrd_types));
+      bit [3:0] pcrdtype = 4'(rng.below(pcrd_types)) | (pcrd_type_high ? 4'h8 : 4'h0);
       bit manual = manual_grants;
       int ack_due = cycle + rng.range(retry_latency_min, retry_latency_max);
       int grant_due;
@@ -428,6 +432,11 @@ module rnf_fabric
       end
       return;
     end
+
+    // A RetryAck to a reissue, which the engine must refuse. It jumps the RXRSP queue so that
+    // it reaches the entry before any answer on RXDAT.
+    if (!allow_retry && retry_reissue)
+      rsp_queue.push_front(make_rsp(home, txnid, RSP_RETRYACK, 2'b00, 3'b000, 12'h000, flit[93:90]));
 
     batch.delete();
     case (kind)

@@ -1008,7 +1008,19 @@ module tb;
     end
     wait_idle(400);
 
+    // a RetryAck to every free entry
+    // An entry that took one would keep its retry state into its next request and ask for a key
+    // that no home grants, so the sweep below would hang.
+    for (int txnid = 0; txnid < 512; txnid++) begin
+      fabric.send_rsp(7'h55, 12'(txnid), RSP_RETRYACK, 12'h000, 4'h6);
+      @(posedge clk);
+    end
+    check_error_register(ERROR_UNEXPECTED, "RetryAck to every free entry");
+    ahb.write(REG_ERROR, 32'h0000_0001);
+
     // every entry of every slice retried, with RetryAcks late enough that all are in use
+    // PCrdTypes 8 and 9 exercise the top bit of each key, and each reissue gets a second
+    // RetryAck at once, which the engine must refuse.
     begin
       bit [41:0] base = rng.line();
       fabric.retry_percent = 100;
@@ -1017,6 +1029,8 @@ module tb;
       fabric.early_grant_percent = 30;
       fabric.alternate_retry_percent = 20;
       fabric.pcrd_types = 2;
+      fabric.pcrd_type_high = 1;
+      fabric.retry_reissue = 1;
       for (int index = 0; index < 512; index++) begin
         while (cluster.waiting() > 3) @(posedge clk);
         cluster.push(rng.chance(70) ? 4'(rng.below(5)) : 4'(5 + rng.below(11)), spread_line(base, index));
@@ -1024,6 +1038,9 @@ module tb;
       wait_idle(4000);
       fabric.retry_latency_min = 1;
       fabric.retry_latency_max = 40;
+      fabric.pcrd_type_high = 0;
+      fabric.retry_reissue = 0;
+      ahb.write(REG_ERROR, 32'h0000_0001);
     end
 
     // random retries from eight keys, with early grants and snoops
@@ -1626,6 +1643,8 @@ module tb;
     cluster.rsp_ready_percent = 100;
     cluster.snp_ready_percent = 100;
 
+    chains_behind_entry_zero();
+
     // the protocol models' counterexamples
     replay("tests/cases/txnid_reuse.hex");
     replay("tests/cases/snoop_during_return.hex");
@@ -1988,6 +2007,44 @@ module tb;
     if (scoreboard.read_beat_count - beats_before != 80)
       fail($sformatf("%0d beats on cl_rdat for 40 reads", scoreboard.read_beat_count - beats_before));
     wait_idle(400);
+  endtask
+
+  // Every entry but 0 of every slice waits once behind a request in entry 0. While no entry is
+  // being freed the slice's free index rests at 0, so an entry that took it for a free would
+  // issue at once, and the scoreboard would see two requests of one line outstanding.
+  task automatic chains_behind_entry_zero();
+    bit [41:0] base = rng.line();
+    bit [41:0] heads[8];
+    bit [41:0] waiting[$];
+    fabric.latency_min = 2;
+    fabric.latency_max = 4;
+    scoreboard.forget_histories();
+    foreach (heads[slice]) begin
+      heads[slice] = spread_line(base, slice);
+      fabric.hold(heads[slice], 1);
+      cluster.push(OP_READSHARED, heads[slice]);
+    end
+    for (int round = 1; round < 64; round++) begin
+      foreach (heads[slice]) cluster.push(OP_READUNIQUE, heads[slice]);
+      foreach (heads[slice]) wait_line(heads[slice], 1, AT_ACCEPT, 100, "behind entry 0");
+      repeat (4) @(posedge clk);
+
+      // The head completes and the one behind it is issued and held, so that it keeps its entry.
+      foreach (heads[slice]) begin
+        fabric.release_line(heads[slice]);
+        fabric.hold(heads[slice], 1);
+        waiting.push_back(heads[slice]);
+      end
+      foreach (heads[slice]) wait_line(heads[slice], 1, AT_ISSUE, 200, "behind entry 0");
+      foreach (heads[slice]) begin
+        heads[slice] = spread_line(base, round * 8 + slice);
+        fabric.hold(heads[slice], 1);
+        cluster.push(OP_READSHARED, heads[slice]);
+      end
+    end
+    foreach (heads[slice]) waiting.push_back(heads[slice]);
+    foreach (waiting[index]) fabric.release_line(waiting[index]);
+    wait_idle(2000);
   endtask
 
   // Reads answered with DataSepResp from memory and RespSepData from the home, data first by
