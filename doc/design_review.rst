@@ -236,7 +236,7 @@ Each was run on the design as it then stood, and all five held for the plan.
        nodes to answer this engine's reads with CompData. The ReadReceipt
        part of the case cannot occur, since the engine sends no ordered
        request, and a ReadReceipt is dropped as unexpected.
-     - ``test=separate_data``, which fails and is listed in ``tb/pending``.
+     - ``test=separate_data``, which fails and is listed as pending.
        ``test=registers`` sends a ReadReceipt to live reads, which then
        complete normally.
    * - R18
