@@ -31,3 +31,21 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 011,ba96b9e,sawatch_rnf,global_route,-26.7,-37.9,-8.1,0,,11574,
 011,ba96b9e,sawatch_rnf,detail_route,,,,0,0,,
 011,ba96b9e,sawatch_rnf,final,3.1,0,6.5,0,0,11848,
+012,7f3702f,rnf_slice,detail_route,,,,1,508,,
+012,40ed1c0,rnf_slice,detail_place,,0,20.3,,,7224,
+012,40ed1c0,rnf_slice,global_route,,0,10.9,1,,7534,
+012,40ed1c0,rnf_slice,detail_route,,,,,0,,
+012,40ed1c0,rnf_slice,final,95.9,0,10.7,,0,7579,34562
+012,40ed1c0,sawatch_rnf,detail_place,-18.4,-28.7,,,,10510,
+012,40ed1c0,sawatch_rnf,clock_tree,,0,7.4,,,11153,
+012,40ed1c0,sawatch_rnf,global_route,,0,-15.5,612,,11431,
+012,40ed1c0,sawatch_rnf,detail_route,-1.6,,0.9,,0,11431,
+012,40ed1c0,sawatch_rnf,eco,23.5,,-3.7,,0,11731,
+012,40ed1c0,sawatch_rnf,eco_2,,,,,0,11821,
+012,40ed1c0,sawatch_rnf,final,21.1,0,5.4,,0,11821,
+012,0f98681,sawatch_rnf,detail_place,-19.9,-48.9,,,,10519,
+012,0f98681,sawatch_rnf,clock_tree,,0,7.2,,,11142,
+012,0f98681,sawatch_rnf,global_route,,-176.2,0.1,1598,,11481,
+012,0f98681,sawatch_rnf,detail_route,1.4,,-1.1,,0,11481,
+012,0f98681,sawatch_rnf,eco,3.2,,5.9,,0,11755,
+012,0f98681,sawatch_rnf,final,5.5,0,8.1,,0,11841,
