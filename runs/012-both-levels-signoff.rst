@@ -144,3 +144,48 @@ and hold +7.5 ps at FF, insertion at most 538.0 ps and skew 51.2 ps over all
 cell, signal wires on M1 to M6 in the slice and M1 to M7 at the top, and every
 one of the 40 scan chains shifts a pattern through with the expected
 inversions.
+
+Recorded sign-off runs
+----------------------
+
+Both levels were then run whole with ``--record`` on that layout, the slice
+first, since the top's levels check reads its run. The slice's run (at
+36c7fbc) took about 40 minutes and the top's (at 8699f81) about 110 minutes, with its DRC ending last, 109 minutes
+in DRC. Excerpts of the top's report::
+
+    PASS  slack   setup/func/SS: 0.0224 ns, cl_req_payload[44] to u_ingress.head_waiting$_SDFF_PP0_/D
+                  hold/func/FF: 0.008017 ns, u_txreq_merge.g_slice[2].u_queue/g_entry[1].data[88]$_DFF_P_/QN
+                                to u_rx_demux.dat_data_field[90]$_DFF_P_/SI
+    PASS  ir      drop/VDD: 1.5769 % (at most 2), 11 mV at u_slice4 (81.756, 211.497)
+                  drop/VSS: 1.3994 % (at most 2), 9.8 mV at u_slice2 (345.276, 84.753)
+    PASS  clocks  port_skew/func/SS/clk: 0.016423 ns (at most 0.05555); 0 of 1611 port registers over
+    PASS  drc     ran 258 rules
+    PASS  levels  build/signoff/rnf_slice/report.json says PASS
+    SIGNOFF PASS sawatch_rnf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    SIGNOFF PASS rnf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - setup at SS
+     - +102.5 ps
+     - +22.4 ps
+   * - hold at FF
+     - +11.5 ps
+     - +8.0 ps
+   * - static drop, VDD
+     - 0.89%
+     - 1.58%
+   * - cells (synthesis, placed)
+     - 28,713, 34,562
+     - 37,995, 64,368
+   * - die
+     - 126.36 x 114.48 um
+     - 547.78 x 299.16 um
+   * - power on the workload (TT)
+     - 63.2 mW
+     - 524.5 mW with the eight slices

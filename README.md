@@ -13,85 +13,107 @@ slice `rnf_slice` (64 entries and eight register-file macros each).
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
-**The slice `rnf_slice` is signed off (SIGNOFF PASS, 27 checks passed, the rest N/A). The top and so the design as a whole are not.** See the status below.
+**Both levels pass sign-off.** The recorded whole runs of the slice and of the
+top end in SIGNOFF PASS (run 012; the top's levels check reads the slice's
+passing run), and the project's own checks pass on both levels' sign-off
+netlists and parasitics. Open items are listed below: the size limits as
+locked, separate data and response (not taken by the engine), and a
+`make signoff` timed in one run from a clean checkout.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs table in
-[runs/runs.csv](runs/runs.csv), records in `runs/`). Figures that rest on the
-register files are estimates, because those macros have a typical timing view
-only. RTL freeze: commit 20a8ab3.
+[runs/runs.csv](runs/runs.csv), records in `runs/`, sign-off figures in
+[runs/signoff.csv](runs/signoff.csv)). The sign-off figures are those of the
+recorded whole runs of run 012, the slice's at commit 36c7fbc and the top's at
+8699f81, on layouts of the same RTL and flow. Figures that rest on the register files
+are estimates, because those macros have a typical timing view only. RTL
+freeze: commit 948c3cd (first frozen at 20a8ab3; see below).
 
 | target | limit | slice `rnf_slice` | top `sawatch_rnf` | from |
 |---|---|---|---|---|
-| request latency, cluster to TXREQ flit | at most 7 cycles | | 6 cycles | bench, `test=latency`, d06e4ac |
-| read stream at a 1,024-cycle round trip | at least 990 beats/kcycle | | 993 (round trip 1,025) | bench, `test=workload`, d06e4ac |
-| half reads, half writes, one request a cycle | at least 990 requests/kcycle | | 1,000 | bench, `test=mixed`, d06e4ac |
-| random-address read stream | reported (known limit) | | 801 beats/kcycle | bench, `test=random`, d06e4ac |
+| request latency, cluster to TXREQ flit | at most 7 cycles | | 6 cycles | bench, `test=latency` |
+| read stream at a 1,024-cycle round trip | at least 990 beats/kcycle | | 993 (round trip 1,025) | bench, `test=workload` |
+| half reads, half writes, one request a cycle | at least 990 requests/kcycle | | 1,000 | bench, `test=mixed` |
+| random-address read stream | reported (known limit) | | 801 beats/kcycle | bench, `test=random` |
 | snoop against pending requests | one cycle | one-cycle decision over 64 entries | | `rnf_snoop`, `test=snoop` |
-| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +115.0 ps (routed, func, flow's figure) | -74.6 ps placed, all on scan ports | run 009; run 010 |
-| hold, 8 ps uncertainty | slack at least 0 | +9.5 ps (routed, func, flow's figure) | not routed | run 009 |
-| hold at SS in shift mode (100 MHz) | slack at least 0 | +34.4 ps | not routed | run 009 |
-| clock insertion at any flop | at most 595 ps | 206 to 228 ps behind the slice pin | latest register 505 ps at placement (estimate) | run 008; run 007 |
-| skew over all flops of the hierarchy | at most 100 ps | 22 ps inside the slice | 51 ps at placement (estimate) | run 008; run 007 |
-| utilization of the partition (routed) | 54% | 54.45% | | run 009 |
-| channels between slices | at most 12 um | | 5.4 um (columns), 11.88 um (rows) | run 007 |
-| SLVT share of instances | at most 25% | 0% | 0% | layout targets check |
-| layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M8-M9 mesh (routing open) | run 009 |
-| static IR drop | 1% slice, 2% top (3% in all) | 0.89% VDD | not run | run 009 |
-| cells (first synthesis) | 26,000 slice, 16,000 top (estimates) | 28,610 | 38,270 (queues and line stages kept) | run 003; run 010 |
-| mutants caught | 26 of 30, 14 of 20 | | 26 of 30, 20 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | | 99.91% lines, 99.77% branches | sign-off coverage |
-
+| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +102.5 ps | +22.4 ps | sign-off, run 012 |
+| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +11.5 ps (FF) | +8.0 ps (FF) | sign-off, run 012 |
+| shift mode (100 MHz), hold | slack at least 0 | +33.4 ps (SS) | +25.1 ps (SS) | sign-off, run 012 |
+| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 538.0 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
+| skew over all flops of the hierarchy | at most 100 ps | 27.5 ps inside the slice | 51.2 ps over all 90,887 flops, flat (SS; 43.0 ps at FF) | sign-off; own clock-tree check |
+| utilization of the partition (routed) | 54% | 54.33% | | sign-off, run 012 |
+| channels between slices | at most 12 um | | 5.40 um (columns), 11.88 um (rows) | own layout-targets check |
+| SLVT share of instances | at most 25% | 0% | 0% (of 336,847 cells in the engine) | own layout-targets check |
+| layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing, run 012 |
+| static IR drop | 1% slice, 2% top (3% in all) | 0.89% | 1.58% VDD, 1.40% VSS | sign-off, run 012 |
+| cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 28,713 | 37,995 (queues and line stages kept) | sign-off size, run 012 |
+| mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 27 of 30, 20 of 20 | sign-off mutants, landing check at d66bbc4 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage, landing check at d66bbc4 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (doc/interface.rst), the plan, the slice ports, the
-  design review and the integration notes are written. The two protocol
-  models pass (`make model`), and their five counterexamples are replayed by
-  the bench.
-- The RTL of both levels is complete at full size and frozen at 20a8ab3. All
-  64 register files are the listed 32x46 and 128x64 macros; the withdrawn
-  64x64 macro is dropped from the kit's list by script, and a check fails the
-  build if its name appears in a list, netlist or DEF.
-- The bench passes all twelve runs on the RTL, with the latency, read-stream
-  and mixed goals met. Mutation and coverage checks pass at both levels.
-- The slice is routed to a filled GDS with its views for the top, and its
-  whole sign-off run (`signoff run signoff/rnf_slice.toml -j 8 --record`, on
-  the frozen RTL, figures in runs/signoff.csv and run 009) ends in SIGNOFF
-  PASS: setup +115.0 ps and hold +9.5 ps at the worst corners, 54.44%
-  utilization, 0.89% static drop, no router violations.
-- The landing check (`make test`) passes from a clean checkout in about 30
-  minutes here.
+  design review (R1 to R18) and the integration notes are written. The two
+  protocol models pass (`make model`), each broken variant that shows a rule
+  to be needed fails as it must, and the five counterexamples of the first
+  models are replayed by the bench.
+- The RTL of both levels is complete at full size. It was frozen at 20a8ab3,
+  and two changes followed at 948c3cd, each for a finding: every request flit
+  now carries Size 6 (second review, R16), and the top sets the CompAck
+  opcode at its TXRSP port register instead of staging the slices' constant
+  opcode pins (sign-off's constrained-endpoint and crossing checks of the
+  top). All 64 register files are the listed 32x46 and 128x64 macros; the
+  withdrawn 64x64 macro is dropped from the kit's list by script, and a check
+  fails the build if its name appears in a list, netlist or DEF.
+- The bench passes all twelve runs on the RTL and on both netlists, with the
+  latency, read-stream and mixed goals met.
+- The slice is routed to a filled GDS with its views, and its whole sign-off
+  run, recorded, ends in SIGNOFF PASS (run 012).
+- The top is routed on M1 to M7 under its M7 to M9 mesh, filled and merged to
+  GDS, and its whole sign-off run, recorded, ends in SIGNOFF PASS (run 012):
+  setup +22.4 ps, hold +8.0 ps, 1.58% drop, port-register skew 16.4 ps, no
+  DRC, router or LVS fault.
+- The project's own checks (`make own-checks`) pass: flat setup +22.5 ps and
+  hold +7.5 ps across the hierarchy, insertion at most 538.0 ps and skew
+  51.2 ps over all flops, the layout targets, scan shift through all 40
+  chains, and the four-state reset simulation.
+- The landing check (`make test`) passes from a clean checkout.
 
 Open:
 
-- The top is placed, has its two clock trunks and is being routed. Its whole
-  sign-off run, and so the levels check, has not passed yet. Every check that
-  fails stands in [signoff/pending](signoff/pending) with its figure.
-- The project's own flat checks (flat timing, insertion and skew over the
-  whole hierarchy, layout targets of the top) need the routed top and fail
-  until then.
+- `make signoff` has not been timed as one run from a clean checkout. Its
+  parts ran one after another on one build here (run 012): `make top` from
+  an empty build, the slice's and the top's whole sign-off runs, and the own
+  checks.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
-- Cell counts are above the plan's estimates (slice 28,610 against 26,000,
-  top 38,270 against 16,000). The top's staging queues and credit pool were not
-  in its estimate; both are within the size check's bound.
+- Separate data and response (DataSepResp with RespSepData) are not taken:
+  the home nodes must answer this engine's reads with CompData (second
+  review, R17). The bench run that checks it fails and is listed in
+  [signoff/pending](signoff/pending).
+- Global routing of the top leaves tracks over the adjusted capacity in the
+  bands, which detailed routing absorbs with no violation (run 012).
+- Cell counts are above the plan's estimates (slice 28,713 against 26,000,
+  top 37,995 against 16,000). The top's staging queues and credit
+  pool were not in its estimate. The locked size limits are twice the
+  specification's estimates, so the top passes the size check only against
+  the locked figure; this stands in the pending list as `planned_size`.
 
 
 ## Building and testing
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (27 min at 77ff1f9) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (30 min at d66bbc4) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
-| `make slice` | the slice from RTL to GDS and its views for the top | about 4 min on 8 threads (run 009) |
-| `make top` | the top from RTL to GDS | not yet timed end to end |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks | the slice's sign-off run alone takes about 40 min; the whole target has not been run end to end |
-| `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | |
+| `make slice` | the slice from RTL to GDS and its views for the top | about 9 min on 8 threads |
+| `make top` | both levels from RTL to GDS (the slice first) | about 35 min on 8 threads from an empty build; 24 min for the top from its power grid on |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks | not timed in one run: the slice's sign-off run takes about 35 min, the top's about 110 min with its DRC, and the own checks 3 min, on top of `make top` |
+| `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 3 min |
 
 Results go to `build/`, which is best made a link to a folder under
 `/var/cache` by hand. Every stage is redone when the content of its inputs
