@@ -150,8 +150,8 @@ Recorded sign-off runs
 
 Both levels were then run whole with ``--record`` on that layout, the slice
 first, since the top's levels check reads its run. The slice's run (at
-36c7fbc) took about 40 minutes and the top's (at 8699f81) about 110 minutes, with its DRC ending last, 109 minutes
-in DRC. Excerpts of the top's report::
+36c7fbc) took about 40 minutes and the top's (at 8699f81) about 110 minutes, its DRC ending last. Excerpts of the
+top's report::
 
     PASS  slack   setup/func/SS: 0.0224 ns, cl_req_payload[44] to u_ingress.head_waiting$_SDFF_PP0_/D
                   hold/func/FF: 0.008017 ns, u_txreq_merge.g_slice[2].u_queue/g_entry[1].data[88]$_DFF_P_/QN
