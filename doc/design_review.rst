@@ -170,7 +170,10 @@ counterexamples are replayed by the event scripts in ``tests/cases/``.
      - Merges and broadcasts are spread along the bands: a central arbiter
        with one request and one grant wire a slice, and one AND-OR bus a
        channel that runs past each column.
-     - Top global route with no overflow, and its congestion map.
+     - Top routing (runs 011 and 012): detailed routing closes with no
+       violation and sign-off's routing check passes. Global routing still
+       leaves tracks over its adjusted capacity in the bands (1,598 on 1,464
+       gcell edges after the denser mesh).
 
 Second review
 -------------
