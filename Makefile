@@ -298,12 +298,19 @@ include scripts/own_checks.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each (the
 # slice first, since the top's levels check reads its run), then the
-# project's own checks. Outside CI; each step runs even if an earlier one
-# fails, and the target fails if any did.
+# project's own checks. The slice's sign-off run goes on beside the top's
+# layout, which needs only the slice's views. Outside CI; each part runs
+# even if an earlier one fails, the target fails if any did, and each part's
+# start and end times go to build/signoff.times.
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	@status=0; mkdir -p build; : > build/signoff.times; \
+	part() { local name=$$1; shift; echo "$$name start $$(date -u +%FT%TZ)" >> build/signoff.times; \
+	  "$$@" || { status=1; echo "$$name FAILED" >> build/signoff.times; }; \
+	  echo "$$name end $$(date -u +%FT%TZ)" >> build/signoff.times; }; \
+	part slice-layout $(MAKE) slice; \
+	part slice-signoff-and-top-layout $(MAKE) -j2 --output-sync=target signoff-slice top; \
+	part top-signoff $(MAKE) signoff-top; \
+	part own-checks $(MAKE) own-checks; \
+	cat build/signoff.times; \
 	exit $$status
