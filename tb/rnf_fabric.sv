@@ -79,6 +79,7 @@ module rnf_fabric
   int txreq_credit_percent;
   int txrsp_credit_percent;
   bit withhold_txreq;
+  int txreq_tokens;
   bit withhold_txrsp;
   bit link_enable;
   bit scripted;
@@ -202,6 +203,7 @@ module rnf_fabric
     txreq_credit_percent = 100;
     txrsp_credit_percent = 100;
     withhold_txreq = 0;
+    txreq_tokens = -1;
     withhold_txrsp = 0;
     link_enable = 1;
     txack_delay = 1;
@@ -706,7 +708,11 @@ module rnf_fabric
       if (txrsp_lcrdv_q) txrsp_credits++;
       txreq_lcrdv_q <= 0;
       txrsp_lcrdv_q <= 0;
-      if (running && !withhold_txreq && txreq_credits < 15 && rng.chance(txreq_credit_percent)) txreq_lcrdv_q <= 1;
+      // A test may ration TXREQ credits, one grant for each token it hands over.
+      if (running && !withhold_txreq && txreq_tokens != 0 && txreq_credits < 15 && rng.chance(txreq_credit_percent)) begin
+        txreq_lcrdv_q <= 1;
+        if (txreq_tokens > 0) txreq_tokens--;
+      end
       if (running && !withhold_txrsp && txrsp_credits < 15 && rng.chance(txrsp_credit_percent)) txrsp_lcrdv_q <= 1;
 
       // credits from the engine

@@ -536,6 +536,23 @@ module tb;
     end
   end
 
+  // TXREQ turns: while a slice has a flit waiting at the merge, no other slice may send two
+  localparam int TURN_ROUNDS = 3;
+  bit turns_on = 1'b0;
+  int turn_sent[8];
+
+  always @(posedge clk) begin
+    if (turns_on && rst_n === 1'b1 && chi_txreq_flitv === 1'b1) begin
+      int slice = int'(chi_txreq_flit[26:24]);
+      for (int other = 0; other < 8; other++) begin
+        if (other != slice && turn_sent[other] < TURN_ROUNDS && turn_sent[other] < turn_sent[slice])
+          fail($sformatf("TXREQ flit %0d of slice %0d while slice %0d has sent %0d of its %0d waiting at the merge",
+                         turn_sent[slice] + 1, slice, other, turn_sent[other], TURN_ROUNDS));
+      end
+      turn_sent[slice]++;
+    end
+  end
+
   // Sets the fabric's latency so that an uncontended read has the given round trip, from
   // one probe read, and returns the engine's own share.
   task automatic calibrate_round_trip(input int round_trip, output int share);
@@ -1114,6 +1131,43 @@ module tb;
     wait_idle(2000);
     $display("back-pressure run: %0d requests, %0d beats, %0d responses, %0d snoops", scoreboard.accepted_count,
              scoreboard.read_beat_count, scoreboard.response_count, scoreboard.snoop_forward_count);
+    txreq_turns();
+  endtask
+
+  // Three reads of every slice wait at the TXREQ merge, and then the link credits come one at a
+  // time with gaps of 0 to 7 cycles. The credits that the engine still holds go first, to reads
+  // of their own.
+  task automatic txreq_turns();
+    bit [41:0] base = rng.line();
+    int held;
+    int start;
+    fabric.txreq_tokens = 0;
+    repeat (4) @(posedge clk);
+    held = fabric.txreq_credits;
+    for (int index = 0; index < held; index++) cluster.push(OP_READSHARED, spread_line(base, 64 + index));
+    start = cycle;
+    while (fabric.txreq_credits > 0 && cycle - start < 200) @(posedge clk);
+    if (fabric.txreq_credits > 0) fail($sformatf("the engine still holds %0d TXREQ credits", fabric.txreq_credits));
+
+    foreach (turn_sent[slice]) turn_sent[slice] = 0;
+    for (int round = 0; round < TURN_ROUNDS; round++) begin
+      for (int slice = 0; slice < 8; slice++) cluster.push(OP_READSHARED, spread_line(base, round * 8 + slice));
+    end
+    repeat (60) @(posedge clk);
+    turns_on = 1;
+    for (int flit = 0; flit < 8 * TURN_ROUNDS; flit++) begin
+      int gap = rng.below(8);
+      fabric.txreq_tokens = 1;
+      start = cycle;
+      while (turn_sent.sum() == flit && cycle - start < 50) @(posedge clk);
+      repeat (gap) @(posedge clk);
+    end
+    turns_on = 0;
+    if (turn_sent.sum() != 8 * TURN_ROUNDS)
+      fail($sformatf("%0d TXREQ flits on %0d credits", turn_sent.sum(), 8 * TURN_ROUNDS));
+    fabric.txreq_tokens = -1;
+    wait_idle(2000);
+    $display("TXREQ turns: %0d flits, %0d from each slice", turn_sent.sum(), TURN_ROUNDS);
   endtask
 
   // Random traffic of every kind for the reset run.
