@@ -32,6 +32,25 @@ export FLOW_LIBS_TT := $(TT_LIBS)
 export FLOW_LIBS_FF := $(FF_LIBS)
 FLOW_SETTINGS := $(TOOL_VERSIONS) $(THREADS) $(VT_FLAVOURS) $(SS_LIBS)
 
+# Views, merges, pictures and checks read a finished layout, so their
+# results don't depend on the thread count.
+VIEW_SETTINGS := $(TOOL_VERSIONS) $(VT_FLAVOURS) $(SS_LIBS)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+# $(call stamped,PRODUCT,FILES,SETTINGS,PREREQUISITES[,STAMP]) makes PRODUCT
+# depend on a content stamp of FILES and SETTINGS, PRODUCT.stamp unless
+# STAMP is given. Files among FILES that a rule writes, or that a stage
+# writes beside its database, are made first through PREREQUISITES. The
+# stamp's one line is run under make -n as well, so that a dry run shows
+# only what changed content remakes.
+define stamped
+$(or $(5),$(1).stamp): FORCE $(4)
+	+@sh scripts/stamp.sh -k $(1) $$@ $(2) -- $(3)
+
+$(1): $(or $(5),$(1).stamp)
+endef
+
 .PHONY: all FORCE
 all: slice-place
 FORCE:
@@ -54,13 +73,13 @@ $(SLICE)/%: export FLOW_REPORTS := $(SLICE)/reports
 $(SLICE)/%: export FLOW_TOOL_HOOK := $(SLICE_LAYOUT_HOOK)
 
 $(SLICE)/memories.stamp: FORCE
-	@sh scripts/stamp.sh $@ scripts/memory_list.tcl flow/withdrawn_memories.txt $(SLICE_RTL) -- $(PLATFORM) $(KIT_MEMORIES)
+	+@sh scripts/stamp.sh $@ scripts/memory_list.tcl flow/withdrawn_memories.txt $(SLICE_RTL) -- $(PLATFORM) $(KIT_MEMORIES)
 
 $(SLICE)/memories.txt: $(SLICE)/memories.stamp
 	tclsh scripts/memory_list.tcl $(PLATFORM)/lef flow/withdrawn_memories.txt $(SLICE)/released.txt $@ $(SLICE_RTL)
 
 $(SLICE)/synth.stamp: FORCE $(SLICE)/memories.txt
-	@sh scripts/stamp.sh $@ $(SLICE_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_SDCS) $(SLICE)/memories.txt -- $(FLOW_SETTINGS) $(SYNTH_DONT_USE)
+	+@sh scripts/stamp.sh $@ $(SLICE_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_SDCS) $(SLICE)/memories.txt -- $(FLOW_SETTINGS) $(SYNTH_DONT_USE)
 
 $(SLICE)/synth.v: $(SLICE)/synth.stamp
 	$(call synthesize,rnf_slice,$(SLICE_RTL),$(SLICE),$(SLICE_SDC),$(SS_LIBS),$(SLICE)/memories.txt)
@@ -102,7 +121,7 @@ slice_stage_corners.final := SS TT FF
 
 define slice_stage
 $(SLICE)/$(1).stamp: FORCE $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS)
-	@sh scripts/stamp.sh $$@ $(slice_stage_script.$(1)) $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) \
+	+@sh scripts/stamp.sh $$@ $(slice_stage_script.$(1)) $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) \
 	  -- $(FLOW_SETTINGS) $(slice_stage_corners.$(1)) $(foreach corner,$(slice_stage_corners.$(1)),$($(corner)_LIBS))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).stamp
@@ -119,7 +138,9 @@ SLICE_GDS_CELLS := $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_
 SLICE_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 slice_lefs = $(SLICE_CELL_LEFS) $$(sed 's|.*|$(PLATFORM)/lef/&.lef|' $(SLICE)/memories.txt)
 
-$(SLICE)/final.gds: $(SLICE)/final.odb scripts/gds_merge.py
+$(eval $(call stamped,$(SLICE)/final.gds,scripts/gds_merge.py $(SLICE)/final.def $(SLICE)/memories.txt,\
+  $(KLAYOUT_VERSION) $(PLATFORM)/KLayout/asap7.lyt $(SLICE_CELL_LEFS) $(SLICE_GDS_CELLS),$(SLICE)/final.odb))
+$(SLICE)/final.gds:
 	@echo "rnf_slice: gds"
 	klayout -zz -r scripts/gds_merge.py -rd def_file=$(SLICE)/final.def -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(slice_lefs)" -rd cell_files='$(SLICE_GDS_CELLS)' -rd empty='fakeregfile_.*' -rd out_file=$@.tmp \
@@ -127,7 +148,9 @@ $(SLICE)/final.gds: $(SLICE)/final.odb scripts/gds_merge.py
 	mv $@.tmp $@
 
 # Picture of the routed slice; doc/images/rnf_slice.png is a copy of it.
-$(SLICE)/reports/final.png: $(SLICE)/final.odb flow/slice/image.tcl
+$(eval $(call stamped,$(SLICE)/reports/final.png,flow/slice/image.tcl $(SLICE)/final.def $(SLICE)/memories.txt,\
+  $(OPENROAD_VERSION) $(SLICE_CELL_LEFS),$(SLICE)/final.odb))
+$(SLICE)/reports/final.png:
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(slice_lefs)" FLOW_INPUT=$(SLICE)/final.def FLOW_OUTPUT=$@ \
 	openroad -no_splash -exit flow/slice/image.tcl > $(SLICE)/logs/image.log 2>&1 || { tail -20 $(SLICE)/logs/image.log; exit 1; }
 
@@ -138,15 +161,23 @@ $(SLICE)/reports/final.png: $(SLICE)/final.odb flow/slice/image.tcl
 SLICE_VIEWS := $(SLICE)/views
 SLICE_VIEW_SDCS := $(addprefix $(SLICE_VIEWS)/sdc/,$(notdir $(SLICE_SDCS)))
 
-$(SLICE_VIEWS)/sdc/%.sdc: constraints/%.sdc
+$(foreach sdc,$(SLICE_SDCS),$(eval $(call stamped,$(SLICE_VIEWS)/sdc/$(notdir $(sdc)),$(sdc))))
+$(SLICE_VIEWS)/sdc/%.sdc:
 	@mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
+	sed '/^ *set_driving_cell /d' constraints/$*.sdc > $@
 
-$(SLICE_VIEWS)/rnf_slice.lef: $(SLICE)/final.odb flow/slice/abstract.tcl
+SLICE_VIEW_INPUTS := flow/common.tcl flow/slice/settings.tcl $(SLICE)/final.odb $(SLICE)/memories.txt
+
+$(eval $(call stamped,$(SLICE_VIEWS)/rnf_slice.lef,flow/slice/abstract.tcl $(SLICE_VIEW_INPUTS),$(VIEW_SETTINGS),\
+  $(SLICE)/final.odb $(SLICE)/memories.txt))
+$(SLICE_VIEWS)/rnf_slice.lef:
 	@mkdir -p $(@D)
 	FLOW_INPUT=$(SLICE)/final.odb FLOW_OUTPUT=$@ $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract.log)
 
-$(SLICE_VIEWS)/rnf_slice_%.lib: $(SLICE)/final.odb flow/slice/timing_model.tcl $(SLICE_VIEW_SDCS)
+$(foreach corner,SS TT FF,$(eval $(call stamped,$(SLICE_VIEWS)/rnf_slice_$(corner).lib,\
+  flow/slice/timing_model.tcl $(SLICE_VIEW_INPUTS) $(SLICE)/final.spef $(SLICE_VIEW_SDCS),$(VIEW_SETTINGS) $(corner) $($(corner)_LIBS),\
+  $(SLICE)/final.odb $(SLICE)/memories.txt $(SLICE_VIEW_SDCS))))
+$(SLICE_VIEWS)/rnf_slice_%.lib:
 	@mkdir -p $(@D)
 	FLOW_INPUT=$(SLICE)/final.odb FLOW_OUTPUT=$@ FLOW_CORNERS=$* FLOW_SDC=$(SLICE_VIEWS)/sdc/rnf_slice.func.sdc \
 	$(call layout,flow/slice/timing_model.tcl,$(SLICE)/logs/timing_model_$*.log)
@@ -167,7 +198,11 @@ slice-image: $(SLICE)/reports/final.png
 slice: slice-gds slice-views
 
 # equivalence of the placed slice with the RTL
-$(SLICE)/equiv.pass: $(SLICE)/6_detail_place.odb
+EQUIV_INPUTS := tools/tools.mk tools/equiv_job.yaml tools/equiv_netlist.tcl
+
+$(eval $(call stamped,$(SLICE)/equiv.pass,$(SLICE)/6_detail_place.odb $(SLICE)/synth.v $(SLICE_RTL) $(SLICE)/memories.txt \
+  $(EQUIV_INPUTS),$(VIEW_SETTINGS),$(SLICE)/6_detail_place.odb))
+$(SLICE)/equiv.pass:
 	@echo "rnf_slice: equivalence"
 	$(call equivalence,rnf_slice,$(SLICE_RTL),$(SLICE),$(SLICE)/6_detail_place.odb,$(SLICE)/memories.txt,1800)
 	touch $@
@@ -177,27 +212,37 @@ slice-equiv: $(SLICE)/equiv.pass
 
 # checks of the placed slice
 SLICE_PLACED := $(SLICE)/6_detail_place
+SLICE_CHECK_INPUTS := flow/common.tcl flow/slice/settings.tcl $(SLICE)/memories.txt
 
-$(SLICE)/checks/constraints.%.pass: $(SLICE_PLACED).odb $(SLICE_SDCS) scripts/check_constraints.tcl
+$(foreach mode,func shift,$(eval $(call stamped,$(SLICE)/checks/constraints.$(mode).pass,\
+  scripts/check_constraints.tcl $(SLICE_PLACED).odb $(SLICE_SDCS) $(SLICE_CHECK_INPUTS),$(VIEW_SETTINGS),$(SLICE_PLACED).odb)))
+$(SLICE)/checks/constraints.%.pass:
 	@mkdir -p $(@D)
 	CHECK_DB=$(SLICE_PLACED).odb CHECK_SDC=constraints/rnf_slice.$*.sdc CHECK_MODE=$* \
 	$(call layout,scripts/check_constraints.tcl,$(@D)/constraints.$*.log)
 	@grep '^check_constraints' $(@D)/constraints.$*.log
 	@touch $@
 
-$(SLICE)/checks/layout.pass: $(SLICE_PLACED).odb scripts/check_layout.tcl
+$(eval $(call stamped,$(SLICE)/checks/layout.pass,scripts/check_layout.tcl $(SLICE_PLACED).odb $(SLICE_CHECK_INPUTS),\
+  $(VIEW_SETTINGS),$(SLICE_PLACED).odb))
+$(SLICE)/checks/layout.pass:
 	@mkdir -p $(@D)
 	CHECK_DB=$(SLICE_PLACED).odb CHECK_LEGAL=1 $(call layout,scripts/check_layout.tcl,$(@D)/layout.log)
 	@grep '^check_layout' $(@D)/layout.log
 	@touch $@
 
-$(SLICE)/checks/targets.pass: $(SLICE_PLACED).odb scripts/check_targets.tcl flow/slice/settings.tcl
+$(eval $(call stamped,$(SLICE)/checks/targets.pass,scripts/check_targets.tcl scripts/layout_figures.tcl $(SLICE_PLACED).def \
+  $(SLICE_CHECK_INPUTS),$(VIEW_SETTINGS),$(SLICE_PLACED).odb))
+$(SLICE)/checks/targets.pass:
 	@mkdir -p $(@D)
 	CHECK_DEF=$(SLICE_PLACED).def $(call layout,scripts/check_targets.tcl,$(@D)/targets.log)
 	@grep '^check_targets' $(@D)/targets.log
 	@touch $@
 
-$(SLICE)/checks/withdrawn.pass: $(SLICE_PLACED).odb scripts/check_withdrawn.tcl flow/withdrawn_memories.txt
+$(eval $(call stamped,$(SLICE)/checks/withdrawn.pass,scripts/check_withdrawn.tcl flow/withdrawn_memories.txt \
+  $(SLICE)/memories.txt $(SLICE)/released.txt $(SLICE)/synth.v $(sort $(wildcard $(SLICE)/*.def) $(SLICE_PLACED).def) $(SLICE_PLACED).v,,\
+  $(SLICE_PLACED).odb))
+$(SLICE)/checks/withdrawn.pass:
 	@mkdir -p $(@D)
 	tclsh scripts/check_withdrawn.tcl flow/withdrawn_memories.txt $(SLICE)/released.txt $(SLICE)/memories.txt \
 	  $(SLICE)/synth.v $(wildcard $(SLICE)/*.def) $(SLICE_PLACED).v
@@ -215,7 +260,7 @@ TOP_SDC := constraints/sawatch_rnf.func.sdc
 TOP_SDCS := constraints/clock.sdc constraints/sawatch_rnf.ports.sdc constraints/sawatch_rnf.func.sdc constraints/sawatch_rnf.shift.sdc
 
 $(TOP)/memories.stamp: FORCE
-	@sh scripts/stamp.sh $@ scripts/memory_list.tcl flow/withdrawn_memories.txt $(TOP_RTL) -- $(PLATFORM) $(KIT_MEMORIES)
+	+@sh scripts/stamp.sh $@ scripts/memory_list.tcl flow/withdrawn_memories.txt $(TOP_RTL) -- $(PLATFORM) $(KIT_MEMORIES)
 
 $(TOP)/memories.txt: $(TOP)/memories.stamp
 	tclsh scripts/memory_list.tcl $(PLATFORM)/lef flow/withdrawn_memories.txt $(TOP)/released.txt $@ $(TOP_RTL)
@@ -231,8 +276,10 @@ top-synth: $(TOP)/kept/synth.v
 .PHONY: test-checks
 test-checks: $(SLICE)/tests/checks.pass
 
-$(SLICE)/tests/checks.pass: $(SLICE_PLACED).odb scripts/check_targets.tcl scripts/check_constraints.tcl scripts/check_withdrawn.tcl \
-  $(wildcard tests/cases/*.sdc tests/cases/*/*)
+$(eval $(call stamped,$(SLICE)/tests/checks.pass,scripts/check_targets.tcl scripts/layout_figures.tcl scripts/check_constraints.tcl \
+  scripts/check_withdrawn.tcl tools/tools.mk $(SLICE_PLACED).odb $(SLICE_CHECK_INPUTS) $(SLICE_SDCS) \
+  $(shell find tests/cases -type f | sort),$(VIEW_SETTINGS),$(SLICE_PLACED).odb))
+$(SLICE)/tests/checks.pass:
 	@mkdir -p $(@D)
 	$(call layout_must_fail,scripts/check_targets.tcl,$(SLICE)/tests/targets.log,is R0.*not MY,\
 	  FLOW_MEMORIES=tests/cases/floorplan_bad/memories.txt CHECK_DEF=tests/cases/floorplan_bad/rnf_slice.def)
@@ -295,6 +342,9 @@ include protocol/model.mk
 # the project's own checks beside sign-off (flat timing, clock tree, layout
 # targets, scan shift, reset simulation)
 include scripts/own_checks.mk
+
+# views and files of both levels for chip integration
+include flow/handoff.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each (the
 # slice first, since the top's levels check reads its run), then the

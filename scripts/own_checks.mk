@@ -47,7 +47,14 @@ FLAT := $(CHECKS)/flat
 FLAT_VIEWS := $(FLAT)/sawatch_rnf.views $(FLAT)/rnf_slice.views
 FLAT_SESSIONS := $(foreach session,func.SS func.FF shift.SS shift.FF,$(FLAT)/$(session).txt)
 
-$(FLAT)/%.views: FORCE
+# A level's views are redone when the files that they may name change: the
+# sign-off run's netlist and parasitics, else the flow's final files.
+flat_candidates = $(wildcard $(SIGNOFF_RUNS)/$(1)/layout/final.v $(SIGNOFF_RUNS)/$(1)/parasitics/SS.spef \
+  $(SIGNOFF_RUNS)/$(1)/parasitics/FF.spef $(addprefix $(call level_folder,$(1))/final.,v spef def))
+$(foreach level,sawatch_rnf rnf_slice,$(eval $(call stamped,$(FLAT)/$(level).views,scripts/flat_views.tcl \
+  $(call flat_candidates,$(level)) $(wildcard $(call level_memories,$(level)) $(call level_lefs,$(level))),\
+  $(OPENROAD_VERSION) $(TOOL_VERSIONS) $(VT_TAGS))))
+$(FLAT)/%.views:
 	@mkdir -p $(@D)
 	CHECK_LEVEL=$* CHECK_RUN=$(SIGNOFF_RUNS)/$* CHECK_FINAL=$(call level_folder,$*)/final CHECK_LEFS='$(call level_lefs,$*)' \
 	FLOW_MEMORIES=$(call level_memories,$*) CHECK_OUT=$(FLAT) \
@@ -115,9 +122,10 @@ $(NETLISTS)/%.path: FORCE
 
 # The kit's cell models are of its RVT cells. The LVT and SLVT cells have the
 # same functions, so their models are copies under the other names.
-$(SIM_CELLS)/models.done: $(KIT_CELL_MODELS)
-	@rm -rf $(@D)
+$(eval $(call stamped,$(SIM_CELLS)/models.done,$(KIT_CELL_MODELS)))
+$(SIM_CELLS)/models.done:
 	@mkdir -p $(@D)
+	@rm -f $(@D)/*.v
 	for model in $(KIT_CELL_MODELS); do \
 	  for flavour in R L SL; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(@D)/$$(basename $$model .v)_$$flavour.v; \

@@ -18,7 +18,7 @@ TOP_KEEP := rnf_line_stage rnf_queue
 TOP_LAYOUT_NETLIST ?= $(TOP)/kept/synth.v
 
 $(TOP)/kept/synth.stamp: FORCE $(TOP)/memories.txt
-	@sh scripts/stamp.sh $@ $(TOP_RTL) $(SYNTH_SCRIPT) tools/synth_kept.tcl tools/tools.mk $(TOP_SDCS) $(TOP)/memories.txt \
+	+@sh scripts/stamp.sh $@ $(TOP_RTL) $(SYNTH_SCRIPT) tools/synth_kept.tcl tools/tools.mk $(TOP_SDCS) $(TOP)/memories.txt \
 	  -- $(FLOW_SETTINGS) $(SYNTH_DONT_USE) $(TOP_KEEP)
 
 $(TOP)/kept/synth.v: SYNTH_SCRIPT := tools/synth_kept.tcl
@@ -42,7 +42,10 @@ top_stage_input.6_detail_place := $(TOP)/5_scan_stitch.odb
 
 # Mean latency of the routed slice's registers behind its clock pin, by
 # corner, which the top's registers are balanced to.
-$(TOP)/slice_latency.txt: $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_VIEWS)/sdc/rnf_slice.func.sdc flow/top/slice_latency.tcl
+$(eval $(call stamped,$(TOP)/slice_latency.txt,flow/top/slice_latency.tcl flow/common.tcl flow/slice/settings.tcl \
+  $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE)/memories.txt $(SLICE_VIEW_SDCS),$(VIEW_SETTINGS) $(SS_LIBS) $(FF_LIBS),\
+  $(SLICE)/final.odb $(SLICE)/memories.txt $(SLICE_VIEW_SDCS)))
+$(TOP)/slice_latency.txt:
 	@mkdir -p $(TOP)/logs
 	FLOW_LEVEL=rnf_slice FLOW_LEVEL_DIR=slice FLOW_MEMORIES=$(SLICE)/memories.txt FLOW_CORNERS='SS FF' \
 	FLOW_SDC=$(SLICE_VIEWS)/sdc/rnf_slice.func.sdc FLOW_SPEF=$(SLICE)/final.spef FLOW_INPUT=$(SLICE)/final.odb FLOW_OUTPUT=$@ \
@@ -84,7 +87,10 @@ top_stage_spef.final := $(TOP)/11_fill.spef
 top_stage_extra.10_eco := $(top_stage_spef.10_eco)
 top_stage_extra.final := $(top_stage_spef.final)
 
-$(TOP)/%.spef: $(TOP)/%.odb flow/top/extract.tcl
+TOP_EXTRACTED := $(sort $(foreach stage,$(TOP_STAGES),$(top_stage_spef.$(stage))))
+$(foreach spef,$(TOP_EXTRACTED),$(eval $(call stamped,$(spef),flow/top/extract.tcl $(spef:.spef=.def) $(SLICE_VIEW_LEF),\
+  $(OPENROAD_VERSION) $(VT_TAGS),$(spef:.spef=.odb) $(SLICE_VIEW_LEF))))
+$(TOP_EXTRACTED): $(TOP)/%.spef:
 	FLOW_PLATFORM=$(PLATFORM) FLOW_VT_TAGS='$(VT_TAGS)' FLOW_SLICE_LEF=$(SLICE_VIEW_LEF) \
 	FLOW_INPUT=$(TOP)/$*.def FLOW_OUTPUT=$@.tmp \
 	openroad -no_splash -exit flow/top/extract.tcl > $(TOP)/logs/$*_extract.log 2>&1 || { tail -20 $(TOP)/logs/$*_extract.log; exit 1; }
@@ -93,7 +99,7 @@ $(TOP)/%.spef: $(TOP)/%.odb flow/top/extract.tcl
 define top_stage
 $(TOP)/$(1).stamp: FORCE $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1)) \
   $(foreach corner,$(top_stage_corners.$(1)),$(call slice_view_lib,$(corner)))
-	@sh scripts/stamp.sh $$@ $(top_stage_script.$(1)) $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1)) \
+	+@sh scripts/stamp.sh $$@ $(top_stage_script.$(1)) $(top_stage_input.$(1)) $(TOP_LAYOUT_INPUTS) $(top_stage_extra.$(1)) \
 	  $(foreach corner,$(top_stage_corners.$(1)),$(call slice_view_lib,$(corner))) \
 	  -- $(FLOW_SETTINGS) $(top_stage_corners.$(1)) $(foreach corner,$(top_stage_corners.$(1)),$($(corner)_LIBS))
 
@@ -114,7 +120,9 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 $(TOP)/power_sources.toml: $(TOP)/2_pdn.odb
 
 # Picture of the placed top; the file under doc/images is a copy of it.
-$(TOP)/reports/placed.png: $(TOP)/6_detail_place.odb flow/top/image.tcl
+$(eval $(call stamped,$(TOP)/reports/placed.png,flow/top/image.tcl $(TOP)/6_detail_place.def $(SLICE_VIEW_LEF),\
+  $(OPENROAD_VERSION) $(VT_TAGS),$(TOP)/6_detail_place.odb $(SLICE_VIEW_LEF)))
+$(TOP)/reports/placed.png:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_VT_TAGS='$(VT_TAGS)' FLOW_SLICE_LEF=$(SLICE_VIEW_LEF) \
 	FLOW_INPUT=$(TOP)/6_detail_place.def FLOW_OUTPUT=$@ FLOW_IMAGE_WIDTH=1000 \
 	openroad -no_splash -exit flow/top/image.tcl > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
@@ -134,7 +142,9 @@ top-image: $(TOP)/reports/placed.png
 # relative ones from the DEF's folder.
 TOP_LEFS := $(SLICE_CELL_LEFS) $(abspath $(SLICE_VIEW_LEF))
 
-$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/top/gds.py
+$(eval $(call stamped,$(TOP)/final.gds,flow/top/gds.py $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEW_LEF),\
+  $(KLAYOUT_VERSION) $(PLATFORM)/KLayout/asap7.lyt $(SLICE_CELL_LEFS) $(SLICE_GDS_CELLS),$(TOP)/final.odb $(SLICE)/final.gds $(SLICE_VIEW_LEF)))
+$(TOP)/final.gds:
 	@echo "sawatch_rnf: gds"
 	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/final.def -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(TOP_LEFS)" -rd cell_files='$(SLICE_GDS_CELLS)' -rd block_file=$(SLICE)/final.gds -rd block=rnf_slice \
@@ -142,7 +152,9 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/top/gds.py
 	mv $@.tmp $@
 
 # Picture of the routed top; doc/images/sawatch_rnf.png is a copy of it.
-$(TOP)/reports/final.png: $(TOP)/final.odb flow/top/image.tcl
+$(eval $(call stamped,$(TOP)/reports/final.png,flow/top/image.tcl $(TOP)/final.def $(SLICE_VIEW_LEF),\
+  $(OPENROAD_VERSION) $(VT_TAGS),$(TOP)/final.odb $(SLICE_VIEW_LEF)))
+$(TOP)/reports/final.png:
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM) FLOW_VT_TAGS='$(VT_TAGS)' FLOW_SLICE_LEF=$(SLICE_VIEW_LEF) \
 	FLOW_INPUT=$(TOP)/final.def FLOW_OUTPUT=$@ FLOW_IMAGE_WIDTH=1000 FLOW_IMAGE_ROUTED=1 \
 	openroad -no_splash -exit flow/top/image.tcl > $(TOP)/logs/final_image.log 2>&1 || { tail -20 $(TOP)/logs/final_image.log; exit 1; }
@@ -150,7 +162,10 @@ $(TOP)/reports/final.png: $(TOP)/final.odb flow/top/image.tcl
 # Sign-off feeds the mesh at the bump pads that the power grid stage found
 # under the bump array. Its copy under signoff/ is committed, so that the
 # configuration reads without a build, and follows the grid here.
-signoff/sawatch_rnf.power.toml: $(TOP)/power_sources.toml
+$(TOP)/power_toml.stamp: FORCE $(TOP)/power_sources.toml
+	+@sh scripts/stamp.sh -k signoff/sawatch_rnf.power.toml $@ $(TOP)/power_sources.toml
+
+signoff/sawatch_rnf.power.toml: $(TOP)/power_toml.stamp
 	{ echo "# Feed points of the top's M9 mesh under the bump pads, as the power grid stage finds them"; cat $<; } > $@
 
 # equivalence of the placed top with the RTL, the slices compared at their
@@ -160,7 +175,9 @@ $(TOP)/equiv.pass: export FLOW_LEVEL_DIR := top
 $(TOP)/equiv.pass: export FLOW_MEMORIES := $(TOP)/memories.txt
 $(TOP)/equiv.pass: export FLOW_SLICE_LEF := $(SLICE_VIEW_LEF)
 $(TOP)/equiv.pass: export FLOW_SLICE_LIBS := $(SLICE_VIEW_LIBS)
-$(TOP)/equiv.pass: $(TOP)/6_detail_place.odb
+$(eval $(call stamped,$(TOP)/equiv.pass,$(TOP)/6_detail_place.odb $(TOP)/kept/synth.v $(TOP_RTL) $(TOP)/memories.txt \
+  $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIBS) $(EQUIV_INPUTS),$(VIEW_SETTINGS),$(TOP)/6_detail_place.odb $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIBS)))
+$(TOP)/equiv.pass:
 	@echo "sawatch_rnf: equivalence"
 	$(call equivalence,sawatch_rnf,$(TOP_RTL),$(TOP)/kept,$(TOP)/6_detail_place.odb,$(TOP)/memories.txt,3600,rnf_slice)
 	touch $@

@@ -113,6 +113,7 @@ Open:
 | `make slice` | the slice from RTL to GDS and its views for the top | about 9 min on 8 threads |
 | `make top` | both levels from RTL to GDS (the slice first) | about 35 min on 8 threads from an empty build; 24 min for the top from its power grid on |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks | not timed in one run: the slice's sign-off run takes about 35 min, the top's about 110 min with its DRC, and the own checks 3 min, on top of `make top` |
+| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | about 3 min on 4 threads with a signed-off build |
 | `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 3 min |
 
 Results go to `build/`, which is best made a link to a folder under
