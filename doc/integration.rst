@@ -2,11 +2,62 @@ Sawatch-RNF integration notes
 =============================
 
 Sawatch-RNF is placed 32 times on the chip, once between each four-core
-cluster and its mesh stop. It is a hard block of about 552 x 295 um with the
-cluster interface on the south edge, the CHI port on the north edge, and
-AHB-Lite, reset and scan on the west edge. Everything runs on ``clk``. The
-ports and registers are in the specification (Sawatch-RNF interface), and this
-note covers what the chip around the engine must provide.
+cluster and its mesh stop. It is a hard block with the cluster interface on
+the south edge, the CHI port on the north edge, and AHB-Lite, reset and scan
+on the west edge. Everything runs on ``clk``. The ports and registers are in
+the specification (Sawatch-RNF interface), and this note covers what the chip
+around the engine must provide. Layout figures come from run 012, the routed
+and signed-off layout of the top at commit 8699f81 with the slice at 36c7fbc.
+
+Outline and pins
+----------------
+
+The die is 547.776 x 299.16 um, with the core 2.16 um inside it on every side
+(run 012). The origin is the south-west corner. Signal pins are on M4 along
+the west edge and on M5 along the north and south edges.
+
+.. list-table:: Pins by edge, run 012
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - south
+     - ``cl_*``
+     - 534
+     - M5
+     - x from 213.0 to 345.8
+   * - north
+     - ``chi_*``
+     - 650
+     - M5
+     - x from 187.5 to 310.7
+   * - north
+     - ``clk``
+     - 1
+     - M5
+     - x = 543.756, 4.0 um from the north-east corner
+   * - west
+     - ``ahb_*``
+     - 86
+     - M4
+     - y from 271.7 to 279.9
+   * - west
+     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 73
+     - M4
+     - y from 148.1 to 270.3
+   * - west
+     - ``rst_n``
+     - 1
+     - M4
+     - y = 11.292
+
+The engine routes its signals on M1 to M7 and covers the whole die with its
+M7 to M9 supply mesh. The supply pins are the M9 straps, 2 um wide and running
+the height of the core, with VDD and VSS alternating every 3 um.
 
 Clock
 -----
@@ -14,19 +65,60 @@ Clock
 ``clk`` enters at the north-east corner, where the mesh clock spine drops,
 and must be connected there. The insertion delay from that pin to any flop or
 macro of the engine is at most 595 ps, so that the engine stays balanced with
-the mesh stop and the cluster. Skew inside the engine is at most 100 ps over all flops, measured flat
-through the slices. The scan shift clock is ``clk`` at 100 MHz.
+the mesh stop and the cluster. Skew inside the engine is at most 100 ps over
+all flops, measured flat through the slices. The scan shift clock is ``clk``
+at 100 MHz.
+
+The project's clock-tree check measures the arrival at every flop, flat over
+both levels, midway between the early and late arrival. Sign-off gives the
+mean arrival at the top's port registers, against which every port budget is
+taken.
+
+.. list-table:: Clock arrival behind the ``clk`` pin, run 012 (ps)
+   :header-rows: 1
+
+   * - corner
+     - top's flops
+     - slices' flops
+     - latest, all 90,887 flops
+     - skew
+     - mean at the port registers
+   * - SS
+     - 486.8 to 538.0
+     - 486.9 to 520.3
+     - 538.0
+     - 51.2
+     - 506.9
+   * - TT
+     -
+     -
+     -
+     -
+     - 394.1
+   * - FF
+     - 307.9 to 350.9
+     - 310.1 to 339.4
+     - 350.9
+     - 43.0
+     - 329.9
+
+The latest flop is 57 ps inside the 595 ps cap at SS. The chip's clock tree
+must deliver ``clk`` to the engine's pin ahead of the interface flops of the
+mesh stop and the cluster by the mean arrival of the table, corner by corner,
+because the port budgets below assume that those flops and the engine's port
+registers see the same edge. The port registers lie within 16.4 ps of that
+mean at SS (run 012), inside the 55.6 ps window.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low. It may be asserted at any time and
 must be deasserted with setup to ``clk``, and ``clk`` must run for at least
-four cycles while it is low. Inside, ``rst_n`` goes through a two-flop
-synchronizer, so the engine leaves reset a few cycles after the pin rises.
-The specification gives the edge at which each port first transfers (edge 4
-after the first rising edge with ``rst_n`` high for ``cl_req`` and
-``cl_snprsp``).
+four cycles while it is low. Inside, ``rst_n`` goes only to a two-flop
+synchronizer in the west band, so the engine leaves reset a few cycles after
+the pin rises. The specification gives the edge at which each port first
+transfers (edge 4 after the first rising edge with ``rst_n`` high for
+``cl_req`` and ``cl_snprsp``).
 
 A reset loses every request, snoop and credit in flight. The chip must
 therefore:
@@ -45,6 +137,87 @@ therefore:
 
 The link partner must not deactivate its link, since the engine never
 deactivates its own, and the link is reset only with ``rst_n``.
+
+Scan
+----
+
+The engine has full scan on 36 chains, ``scan_in[35:0]`` to
+``scan_out[35:0]``, shifted with ``scan_en`` high at 100 MHz on ``clk``.
+``scan_en`` must be held low in functional operation. Chains 4\ *s* to
+4\ *s* + 3 run through slice *s* (``u_slice``\ *s*), and chains 32 to 35
+through the top's own flops.
+
+.. list-table:: Scan chains, run 012
+   :header-rows: 1
+
+   * - chains
+     - through
+     - flops in each chain
+   * - 4\ *s*, 4\ *s* + 1, 4\ *s* + 2 (*s* = 0 to 7)
+     - ``u_slice``\ *s*
+     - 2,278
+   * - 4\ *s* + 3
+     - ``u_slice``\ *s*
+     - 2,279
+   * - 32, 33, 34
+     - top
+     - 4,495
+   * - 35
+     - top
+     - 4,496
+
+The lengths are those that the flow stitched (``5_scan_stitch.chains`` of
+both levels). The project's scan shift check shifted a pattern through the
+four chains of the slice alone and the 36 chains of the engine, 40 in all,
+with ``rst_n`` held high. Every bit came out after exactly as many cycles as
+its chain has flops (run 012). A full load takes 4,496 shift cycles, about
+45 us. The scan flops have only an inverting output, so a bit is inverted once
+at every flop, and a chain with an odd number of flops returns its input
+inverted. The two flops of the reset synchronizer are not in any chain, and
+every clock gate is open while ``scan_en`` is high.
+
+Power
+-----
+
+The static drop of each rail may be 3% in all, from the chip's supply to any
+cell of the engine. The engine's levels are allowed 1% inside a slice and 2%
+at the top, with the bumps taken as ideal supplies. Sign-off's IR analysis
+feeds the top's M9 straps under a modelled bump array and draws each slice's
+current from its M6 supply pins. We model the bumps as 16 um pads on M9 at a
+40 um pitch for each rail, VDD centred at (20 + 40\ *i*, 20 + 40\ *j*) um and
+VSS offset by half a pitch in both directions. That gives 91 pads for each
+rail (13 columns of 7). The power grid stage puts four feed points on every M9
+strap of the pad's net under each pad, 980 a rail, and sign-off reads them from
+``signoff/sawatch_rnf.power.toml``.
+
+The drops were computed with the power of the sustained workload at TT,
+63.2 mW for each slice and 524.5 mW for the engine, about 750 mA from 0.7 V
+or 8.2 mA a bump on average (run 012).
+
+.. list-table:: Static drop, run 012
+   :header-rows: 1
+
+   * - rail
+     - top, worst point
+     - slice, worst point
+     - sum
+     - left of 3%
+   * - VDD
+     - 1.58% (11.0 mV at ``u_slice4``)
+     - 0.89% (6.2 mV at ``u_trk_b0_hi``)
+     - 2.47%
+     - 0.53% (3.7 mV)
+   * - VSS
+     - 1.40% (9.8 mV at ``u_slice2``)
+     - 0.87% (6.1 mV at ``u_trk_b0_hi``)
+     - 2.27%
+     - 0.73% (5.1 mV)
+
+The sum adds the two worst points, which lie in different places, so it is an
+upper bound on the engine's share. The rest of the 3% is left to the chip for
+the drop ahead of the bumps, which the analysis takes as ideal. The bump array
+is an assumption. A chip whose bumps over the engine are sparser, or farther
+from its outline, must recheck the drop with its own feed points.
 
 Protocol credits
 ----------------
@@ -92,17 +265,6 @@ come from ``HNMAP``. The reset value sends lines to node IDs 0x20 to 0x23.
 Software must write ``NODE`` and ``HNMAP`` for the chip's node map before
 traffic starts.
 
-Power
------
-
-The 3% static drop of each rail is shared as 1% inside a slice and 2% at the
-top. The top's IR analysis feeds its M7 to M9 mesh from the chip's bump
-array, modeled as 16 um pads on M9 at a 40 um pitch for each rail, with VSS
-offset from VDD by half a pitch in both directions. That bump array is an assumption. A
-chip whose bumps over the engine are sparser, or farther from its outline,
-must recheck the drop. The macro powers used are 1.5 mW for each 32x46 macro
-and 3 mW for each 128x64 macro, 144 mW for the engine's 64 macros.
-
 Port budgets
 ------------
 
@@ -134,25 +296,53 @@ of that mean arrival.
 Hand-off views
 --------------
 
+``make handoff`` builds the views from the routed databases of both levels
+and writes them to ``build/handoff/sawatch_rnf/`` and
+``build/handoff/rnf_slice/``. The top's netlist holds the eight slices as
+instances of ``rnf_slice``, so timing the engine flat needs the slice's
+netlist and parasitics under each instance path, and the kit's two
+register-file libraries.
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
+   * - ``final.odb``
+     - the routed database of the level
    * - GDS
-     - the top with the eight slices merged in
-   * - LEF
-     - abstract of the engine, pins on M4 and M5, routing up to M7, power on
-       M8 and M9
-   * - Liberty
-     - timing of the engine's ports, one library for each corner
+     - the filled layout. The top's has the eight slices merged in
    * - netlist
-     - Verilog of the top and of ``rnf_slice``, with scan stitched
+     - Verilog of the level with its scan chains stitched
+   * - LEF
+     - abstract of the level, with the pins of the tables above
+   * - Liberty
+     - timing of the level's ports at SS, TT and FF
    * - SPEF
-     - parasitics of the top and of the slice
+     - parasitics of the level at each corner
    * - SDC
-     - constraints by mode (functional and scan shift)
+     - constraints of each mode (``func`` and ``shift``)
+   * - manifest
+     - the files of the folder
 
-The views are built by ``make`` from the routed databases. At the time of
-writing the flow reaches detailed placement at both levels, so none of them
-has been built yet.
+What the chip must not change
+-----------------------------
+
+The views and every figure in this note are of the layout of run 012. The
+chip may place the engine and connect to it, but must leave the following as
+they are, or build and sign off both levels again:
+
+* the outline, the pin positions and layers, and the clock entry at the
+  north-east corner. The top's floorplan and the column order of the slices,
+  which the RTL fixes, are built around them;
+* everything inside the outline. No buffer, resizing, fill or ECO may be
+  added to either level, and the eight slices stay identical and R0;
+* the layers over the engine. Its signals use M1 to M7 and its mesh M7 to M9
+  over the whole die, so no chip wire may cross it on M1 to M9, and its
+  supply connects only through the bumps to the M9 straps;
+* the bump array over the engine, which must be no sparser than the model
+  above, or the drop must be rechecked;
+* the clock and the mode pins. ``clk`` is the only clock, shift runs on it at
+  100 MHz, and ``scan_en`` is held low in functional operation;
+* the port environment of the budgets: drivers no weaker than
+  ``BUFx4_ASAP7_75t_R`` and loads of at most 10 fF at the engine's pins.

@@ -40,6 +40,306 @@ credit pool. Each slice has 64 entries. The macro
 count is built on 64 (two tracker banks of 32 words, 128 read-data words), so
 we keep 64 and correct the planned sizes from synthesis instead.
 
+Sizes
+~~~~~
+
+The synthesized counts are those of the netlists that the layouts are built
+from, the flat slice and the top with its staging queues and line stages kept
+as modules. The RTL of both levels is unchanged since the layouts of run 012
+(commit 36c7fbc for the slice, 8699f81 for the top), and the placed counts are
+taken from that run's sign-off databases by ``scripts/cell_counts.tcl``.
+
+.. list-table:: Cell counts by level
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed logic
+     - taps
+     - clock tree
+     - hold buffers
+     - other buffers
+     - placed
+   * - ``rnf_slice``, one
+     - 26,000
+     - 28,713
+     - 29,148
+     - 1,672
+     - 248
+     - 2,645
+     - 2,521
+     - 36,234
+   * - ``rnf_slice``, eight
+     - 208,000
+     - 229,704
+     - 233,184
+     - 13,376
+     - 1,984
+     - 21,160
+     - 20,168
+     - 289,872
+   * - ``sawatch_rnf``
+     - 16,000
+     - 37,995
+     - 38,031
+     - 4,767
+     - 1,654
+     - 7,760
+     - 16,923
+     - 69,135
+   * - engine
+     - 224,000
+     - 267,699
+     - 271,215
+     - 18,143
+     - 3,638
+     - 28,920
+     - 37,091
+     - 359,007
+
+No count includes the register files (8 a slice) or, at the top, the slices.
+Fill cells are left out (197,425 in a slice and 936,113 at the top). The clock
+tree is every buffer and inverter that drives a clock net, with the clock
+gates that the tree builder cloned (189 at the top). Hold buffers are the
+buffers named by hold repair, and other buffers are the rest that layout added
+(rebuffering, slew and capacitance repair, port buffers). Placed logic holds
+the tie cells that layout adds for each constant pin (498 in a slice, 33 at
+the top). Sign-off counts 34,562 placed cells in the slice, which is our
+figure without the taps.
+
+The engine synthesizes to 20% more cells than the specification estimated
+and places to 60% more. The slice is 10% over its estimate. The top is 2.4
+times its estimate, because its staging queues, line stages and credit pool
+hold 30,268 of its cells (see the split below), and the remaining 7,744 are
+about half of the 16,000 estimated for the whole top. Layout adds 26% to the
+slice and 82% to the top. At the top most of that is buffering of the
+long band buses (8,438 slew repair and 6,909 rebuffer cells) and hold repair,
+about half of whose 7,760 buffers came with the ECO's clock branch moves.
+
+The split by unit comes from a synthesis of the same RTL with the same
+libraries, constraints and options that keeps every unit as a module of its
+own, so no logic is shared across unit borders. Its top comes to 38,012
+cells, 0.04% more than the layout netlist, whose kept queues and line stages
+agree with it within 2%. Its slice comes to 29,636 cells, 3.2% more than the
+flat netlist.
+
+.. list-table:: Top by unit, hierarchy kept
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - flops
+   * - line stages, 8 of 2 lines of 2 beats of 278 bits
+     - ``u_return_merge``
+     - 16,142
+     - 9,000
+   * - cluster response queues, 8 of 4 x 43 bits
+     - ``u_return_merge``
+     - 2,848
+     - 1,472
+   * - return arbiters, ``cl_rdat`` and ``cl_rdat_rsp`` registers, delivery
+       reports
+     - ``u_return_merge``
+     - 1,387
+     - 417
+   * - TXREQ queues, 8 of 4 x 94 bits
+     - ``u_txreq_merge``
+     - 5,705
+     - 3,104
+   * - TXREQ arbiter and port register
+     - ``u_txreq_merge``
+     - 450
+     - 125
+   * - CompAck queues, 8 of 4 x 30 bits
+     - ``u_txrsp_merge``
+     - 2,112
+     - 1,056
+   * - snoop response queue, 2 x 26 bits
+     - ``u_txrsp_merge``
+     - 107
+     - 58
+   * - TXRSP arbiter and port register
+     - ``u_txrsp_merge``
+     - 346
+     - 87
+   * - protocol-credit pool, 16 rows and 8 pending questions
+     - ``u_pcrd_pool``
+     - 2,970
+     - 526
+   * - snoop slots (8 of 91 bits), ``cl_snp`` register, responses
+     - ``u_snoop_path``
+     - 2,173
+     - 975
+   * - snoop release queues, 8 of 2 x 3 bits
+     - ``u_snoop_path``
+     - 384
+     - 96
+   * - RX port registers, broadcast, waiting snoops
+     - ``u_rx_demux``
+     - 1,960
+     - 682
+   * - request head and skid, hashes, entry credits
+     - ``u_ingress``
+     - 915
+     - 229
+   * - AHB-Lite registers
+     - ``u_regs``
+     - 315
+     - 116
+   * - link activation and link credits
+     - ``u_link``
+     - 117
+     - 29
+   * - reset synchronizer, slice resets
+     - ``u_sync``, top
+     - 81
+     - 11
+   * - total
+     -
+     - 38,012
+     - 17,983
+
+.. list-table:: Slice by unit, hierarchy kept
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - flops
+   * - entry control (state and response fields of 64 entries, free list)
+     - ``u_entry``
+     - 16,680
+     - 5,393
+   * - conflict CAM
+     - ``u_cam``
+     - 5,133
+     - 1,088
+   * - retry (keys of 64 entries, pool questions)
+     - ``u_retry``
+     - 2,422
+     - 949
+   * - read-data buffer, beside its 4 macros
+     - ``u_rdb``
+     - 2,033
+     - 821
+   * - input registers, configuration, response and CompAck lanes
+     - slice top
+     - 1,824
+     - 543
+   * - issue arbiter and TXREQ flit register
+     - ``u_issue``
+     - 1,062
+     - 186
+   * - tracker, beside its 4 macros
+     - ``u_tracker``
+     - 248
+     - 64
+   * - snoop decision
+     - ``u_snoop``
+     - 234
+     - 69
+   * - total
+     -
+     - 29,636
+     - 9,113
+
+Staging depths
+~~~~~~~~~~~~~~
+
+Each slice output has a credit count in the slice equal to the depth of its
+staging at the top, so no queue can overflow. The depth that a lane needs is
+its credit round trip times the highest rate at which the top drains one
+slice's queue, rounded up. We count the round trip from the cycle in which
+the slice spends a credit to the first cycle in which it can spend that
+credit again, with the port taking every flit at once.
+
+Take a new request. The slice spends a TXREQ credit in cycle 0 and loads its
+flit register at edge 1. The flit is written into the queue at edge 2, and
+since a flit can win the grant in the cycle it arrives, the grant is
+registered at edge 2 as well. The port register loads at edge 3 with the
+credit pulse beside it. The slice registers the pulse at its pin at edge 4
+and adds it to its count at edge 5, so the credit is spent again in cycle 5,
+a round trip of five cycles. A tracker read (a reissue or a released waiting
+entry) takes its credit when the read starts, two cycles before its flit is
+loaded, which makes seven. The CompAck and cluster response lanes take seven
+as well. They spend one cycle more in the slice, where the flit register
+trails the grant, and one more at the top, where a new entry can't bid in the
+cycle it arrives. The snoop lanes count the same way. A line takes both of its beat credits when it starts, and after the
+read-data macros' read and the two beats on the bus they are back in cycles 7
+and 8.
+
+A queue whose head is on the bus does not bid in the next cycle, so a merge
+takes at most one entry every two cycles from one slice. The line stages
+differ, because a stage's ready bit speaks for its second line while the
+first is on the bus, and one slice can then have line after line at one beat
+a cycle. A slice releases a snoop at most once every four cycles, because the
+top holds one snoop credit a slice.
+
+.. list-table:: Staging depth against round trip
+   :header-rows: 1
+
+   * - staging
+     - instance
+     - entries
+     - round trip (cycles)
+     - drain rate of one slice
+     - entries needed
+   * - TXREQ queues
+     - ``u_txreq_merge``
+     - 4
+     - 5 (new request), 7 (tracker read)
+     - 1/2
+     - 3, 4
+   * - CompAck queues
+     - ``u_txrsp_merge``
+     - 4
+     - 7
+     - 1/2
+     - 4
+   * - snoop response queue
+     - ``u_txrsp_merge``
+     - 2
+     - 5
+     - 1/2
+     - 3
+   * - cluster response queues
+     - ``u_return_merge``
+     - 4
+     - 7
+     - 1/2
+     - 4
+   * - line stages
+     - ``u_return_merge``
+     - 4 beats
+     - 8
+     - 1 beat
+     - 8 beats
+   * - snoop release queues
+     - ``u_snoop_path``
+     - 2
+     - 6
+     - 1/4
+     - 2
+   * - request head and skid
+     - ``u_ingress``
+     - 2
+     - 2
+     - 1
+     - 2
+
+The snoop response queue is credited by the snoop path rather than a slice,
+and the request skid is a plain ready/valid stage whose ready is registered.
+
+No staging is deeper than its round trip needs. The TXREQ queues need their
+fourth entry for tracker reads only, and new requests alone would need three.
+Two hold less than their round trip needs. The snoop response queue lets two
+responses out every five cycles where the merge could take one every two.
+The line stages hold half of their round trip, which limits a slice to half
+of ``cl_rdat``, while the sustained workload spreads its lines evenly and asks
+an eighth of the port of each slice.
+
 Pipeline
 --------
 
