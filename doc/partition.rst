@@ -215,3 +215,64 @@ register from ``snp_in_valid`` until the slice forwards it, and ``credit_out_snp
 pulses in the cycle of ``snp_out_valid``. ``delivered_in_snp_valid`` lets the
 slice hold its line returns until every snoop it forwarded has reached the
 cluster; the top sends it when a snoop from this slice is taken on ``cl_snp``.
+
+Port budgets
+------------
+
+Every functional port has 667 ps outside the slice (60% of the period), and
+the scan ports have half the shift period. Those are the setup budgets. The
+hold budgets are the minimum delays, and they are taken from what the top
+presents at the fast corner, where hold binds. Like the setup budgets they
+count from the mean clock arrival at the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - maximum delay
+     - minimum delay
+   * - inputs (``dat_in_``, ``rsp_in_``, ``snp_in_``, ``pcrd_in_``, ``credit_in_``, ``req_in_``, ``delivered_in_``, ``cfg_``, ``rst_n``)
+     - 667 ps
+     - 25 ps
+   * - data outputs (``req_out_``, ``rsp_out_``, ``pcrd_out_``, ``credit_out_``, ``ret_out_``, ``snp_out_``)
+     - 667 ps
+     - -13 ps
+   * - status outputs (``stat_``)
+     - 667 ps
+     - -20 ps
+   * - scan (``scan_``)
+     - 5 ns
+     - 0
+
+The top drives each slice input from one of its own registers. Those
+registers are balanced to the slices' registers, and the earliest of them is
+clocked up to about 20 ps before a slice's mean arrival. Their clock-to-output
+at FF is about 38 ps, so the data can't reach a slice pin much before 18 ps
+even over a short wire. On the routed hierarchy the earliest arrival at any
+of the 3,848 functional inputs of the eight slices is 30.4 ps after that
+slice's mean arrival (``u_slice1/delivered_in_snp_valid``). The next are
+``dat_in_data`` pins at 32.7 ps and the configuration inputs at 47.4 ps. In
+the slice's own timing the driving cell adds 0.7 ps at the pin, so the top
+presents at least 29.7 ps, and the budget keeps 25 ps of it. The remaining
+4.7 ps is for changes in the top's layout.
+
+The top samples each slice output in one of its own registers, some of which
+are clocked after the slice's mean arrival. The hold requirement at a pin is
+the path's arrival there less its flat hold slack. It is at most 15.7 ps
+after the slice's mean arrival on the data outputs
+(``u_slice5/req_out_flit[12]``) and 22.6 ps on the status outputs
+(``u_slice4/stat_occupancy[1]``), with the 8 ps hold uncertainty included. In
+the slice's own timing a minimum output delay *d* asks for the data at
+8 - *d* ps, so the top needs *d* = -7.7 ps on the data outputs and -14.6 ps
+on the status outputs. The budgets keep 5 ps more and round to whole
+picoseconds. A minimum of 0 would pass these paths only on the slice's own
+clock-to-output, which no check of the slice holds to.
+
+The scan inputs are fed by the previous chain's last flop or the top's
+``scan_in`` ports, the earliest at 4.5 ps in shift mode
+(``u_slice4/scan_in[2]``), so they keep 0. The scan outputs have room
+(their requirement is 21.2 ps before the mean arrival) and keep 0 as well.
+
+These figures were measured on the sign-off netlists and parasitics of both
+levels with the project's flat timing. A change of the top's floorplan or
+clock balance must measure them again.

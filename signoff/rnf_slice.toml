@@ -32,10 +32,12 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# every other port: 60% of the period outside the slice
+# every other port: 60% of the period outside the slice; the inputs' hold
+# budget of 25 ps is what the top presents at FF (Tracker slice ports, Port
+# budgets)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.667]
+input_ns = [0.025, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
