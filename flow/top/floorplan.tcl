@@ -192,6 +192,11 @@ foreach group [$block getGroups] {
 
 # pins
 set placed_ports {}
+dict for {pattern region} $pin_regions {
+  set names [lmap port [get_ports $pattern] { get_name $port }]
+  lappend placed_ports {*}$names
+  set_io_pin_constraint -pin_names $names -region $region
+}
 dict for {edge patterns} $pin_edges {
   set names {}
   foreach pattern $patterns {
@@ -200,7 +205,8 @@ dict for {edge patterns} $pin_edges {
       error "floorplan: no port matches $pattern"
     }
     foreach port $matched {
-      lappend names [get_name $port]
+      set name [get_name $port]
+      if {$name ni $placed_ports} { lappend names $name }
     }
   }
   set names [lsort -unique $names]
@@ -234,7 +240,7 @@ foreach pattern $pin_groups {
   lappend group_options -group_pins $names
 }
 place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal \
-  -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks {*}$group_options
+  -corner_avoidance $core_margin -min_distance $pin_spacing -min_distance_in_tracks {*}$group_options
 
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

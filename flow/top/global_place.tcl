@@ -22,7 +22,7 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 # The floorplan placed the pins against a trial placement; they are placed
 # again against this one, in their groups, and the cells follow them.
 place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal \
-  -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance $core_margin -min_distance $pin_spacing -min_distance_in_tracks
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density \
   -random_seed $place_seed
 

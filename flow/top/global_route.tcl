@@ -10,7 +10,9 @@ read_top_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global routing stops on overflow, with the report of where.
 set reports $::env(FLOW_REPORTS)

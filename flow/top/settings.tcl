@@ -92,6 +92,16 @@ set pin_edges {
   top {chi_*}
   left {ahb_* scan_* rst_n}
 }
+# The return lines of the west and east columns meet at the cl_rdat ports,
+# so those stand over the middle column channel, and each half of the south
+# band carries the lines of two columns. The scan outputs stand beside the
+# north row, away from the mouth of the row channel, which already carries
+# the south row's register and credit wires into the west band.
+set pin_regions {
+  cl_rdat_* bottom:248-312
+  scan_out* left:200-260
+}
+
 # Each channel's pins stand together, so that the unit behind them does not
 # spread along the edge. A port takes the first group that it matches.
 set pin_groups {
@@ -103,6 +113,10 @@ set clock_port clk
 set clock_pin_inset 4.0
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+
+# Ports stand four tracks apart, so that the wires leaving a wide group
+# such as chi_rxdat_* turn into the band over twice the width.
+set pin_spacing 4
 
 # power grid
 set supply_pin_layer M9
@@ -192,7 +206,10 @@ set eco_hold_margin 5
 # routing
 set signal_layers M2-M7
 set clock_layers M6-M7
-set routing_adjustment 0.25
+# Global routing keeps a quarter of M2 and M3 for the cells' pin access. The
+# band buses run on M4 to M7, where only the slices' M5 pins and the port
+# pins are reached, and there it keeps a sixth and a tenth.
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
