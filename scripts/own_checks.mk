@@ -244,3 +244,32 @@ test-own-checks: $(SIM_CELLS)/models.done
 	  $(OWN_TESTS)/rtl/sawatch_rnf.v rtl=$(OWN_TESTS)/reset_rtl.log,'rtl: chi_rxsnp_lcrdv is unknown')
 
 	@echo "test-own-checks: every check failed on its bad inputs"
+
+# ---------------------------------------------------------------------------
+# reports beside the checks: placed cells by kind, and hold buffers by the
+# path that each chain of them fixes, with what the flat hold check spares
+
+REPORTS := build/reports
+
+$(REPORTS)/cells.%.txt: FORCE
+	@mkdir -p $(@D)
+	COUNT_DB=$(call level_folder,$*)/final.odb COUNT_OUT=$@ \
+	$(call layout,scripts/cell_counts.tcl,$(REPORTS)/cells.$*.log)
+
+hold_stages.rnf_slice := clock_tree=$(SLICE)/7_clock_tree.def global_route=$(SLICE)/8_global_route.def eco=$(SLICE)/11_eco.def
+hold_stages.sawatch_rnf := clock_tree=$(TOP)/7_clock_tree.def global_route=$(TOP)/8_global_route.def \
+  eco=$(TOP)/10_eco.def eco_2=$(TOP)/10_eco_2.def
+
+$(REPORTS)/hold.%.txt: FORCE
+	@mkdir -p $(@D)
+	HOLD_DB=$(call level_folder,$*)/final.odb HOLD_OUT=$@ HOLD_STAGES='$(hold_stages.$*)' \
+	$(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.$*.log)
+
+$(REPORTS)/hold.spare.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch_rnf.txt $(FLAT_VIEWS)
+	CHECK_MODE=shift CHECK_CORNER=FF CHECK_VIEWS='$(FLAT_VIEWS)' CHECK_OUT=$(REPORTS) \
+	HOLD_CHAINS='rnf_slice=$(REPORTS)/hold.rnf_slice.txt.chains sawatch_rnf=$(REPORTS)/hold.sawatch_rnf.txt.chains' \
+	HOLD_OUT=$@ $(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.spare.log)
+
+.PHONY: cell-counts hold-buffers
+cell-counts: $(REPORTS)/cells.rnf_slice.txt $(REPORTS)/cells.sawatch_rnf.txt
+hold-buffers: $(REPORTS)/hold.spare.txt
