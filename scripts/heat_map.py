@@ -2,14 +2,15 @@
 """Heat map of a layout figure as a PNG, from a global-route congestion
 report or a static IR voltage file.
 
-  heat_map.py congestion REPORT WIDTH HEIGHT OUT.png [--scale N]
-  heat_map.py drop VOLTAGE_CSV WIDTH HEIGHT OUT.png [--supply V] [--scale N]
+  heat_map.py congestion REPORT WIDTH HEIGHT OUT.png [--scale N] [--def DEF]
+  heat_map.py drop VOLTAGE_CSV WIDTH HEIGHT OUT.png [--supply V] [--scale N] [--def DEF]
 
 WIDTH and HEIGHT are the die's in um. A congestion map shows, in each 2 um
 bin, the tracks over the adjusted capacity summed over the report's gcell
 edges (blue none, red 10 or more). A drop map shows the worst drop of the
 instances in each bin, as a share of the supply (blue 0, red 2%); for the
-ground net the rise is shown the same way.
+ground net the rise is shown the same way. With --def, the outlines of the
+hardened blocks placed in that DEF are drawn in white.
 """
 
 import argparse
@@ -80,6 +81,18 @@ def drop_bins(path, columns, rows, supply):
     return bins, count
 
 
+def block_outlines(path):
+    """Lower-left corners (um) of the slices placed in a DEF."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for name, x, y in re.findall(r"- (u_slice\d+) \S+ .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
+        boxes.append((int(x) / units, int(y) / units))
+    if not boxes:
+        sys.exit(f"heat_map: no u_slice instance placed in {path}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["congestion", "drop"])
@@ -89,6 +102,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--scale", type=int, default=2)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--block", default="126.36,114.48", help="width,height of the outlined blocks (um)")
     options = parser.parse_args()
 
     columns = int(options.width / BIN_UM) + 1
@@ -107,7 +122,24 @@ def main():
     pixels = []
     for row in reversed(range(rows)):
         line = [colour(bins[row][column] / full) for column in range(columns) for _ in range(options.scale)]
-        pixels.extend([line] * options.scale)
+        pixels.extend([list(line) for _ in range(options.scale)])
+    if options.def_file:
+        width, height = (float(value) for value in options.block.split(","))
+        image_height = rows * options.scale
+        image_width = columns * options.scale
+        def pixel(x, y):
+            return int(x / BIN_UM * options.scale), image_height - 1 - int(y / BIN_UM * options.scale)
+        for x, y in block_outlines(options.def_file):
+            left, top = pixel(x, y + height)
+            right, bottom = pixel(x + width, y)
+            for column in range(max(0, left), min(image_width, right + 1)):
+                for line in (top, bottom):
+                    if 0 <= line < image_height:
+                        pixels[line][column] = (255, 255, 255)
+            for line in range(max(0, top), min(image_height, bottom + 1)):
+                for column in (left, right):
+                    if 0 <= column < image_width:
+                        pixels[line][column] = (255, 255, 255)
     write_png(options.out, pixels, columns * options.scale, rows * options.scale)
     print(f"heat_map: {options.out}: {summary}")
 

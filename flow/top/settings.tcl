@@ -206,10 +206,12 @@ set eco_hold_margin 5
 # routing
 set signal_layers M2-M7
 set clock_layers M6-M7
-# Global routing keeps a quarter of M2 and M3 for the cells' pin access. The
-# band buses run on M4 to M7, where only the slices' M5 pins and the port
-# pins are reached, and there it keeps a sixth and a tenth.
-set routing_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# Global routing keeps a quarter of M2 and M3 for the cells' pin access, and
+# a quarter of M6 and M7 beside the wide mesh straps, whose spacing it does
+# not count (at a tenth on M7, detailed routing stalled at 7,200 shorts over
+# the slices). M4 and M5 reach only the port and slice pins, so a sixth is
+# kept there.
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.25 M7 0.25}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
