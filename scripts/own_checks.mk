@@ -273,3 +273,36 @@ $(REPORTS)/hold.spare.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch
 .PHONY: cell-counts hold-buffers
 cell-counts: $(REPORTS)/cells.rnf_slice.txt $(REPORTS)/cells.sawatch_rnf.txt
 hold-buffers: $(REPORTS)/hold.spare.txt
+
+# Memories of each level's final layout, and the tracker's read and reissue
+# paths at SS, signed off and placed
+
+REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(REPORTS)/memories.txt: FORCE
+	@mkdir -p $(@D)
+	$(REPORT_PYTHON) scripts/memory_report.py $@ flow/withdrawn_memories.txt rnf_slice=$(SLICE) sawatch_rnf=$(TOP)
+
+tracker_input.signoff := TRACKER_RUN=$(SIGNOFF_RUNS)/rnf_slice
+tracker_input.placed := TRACKER_DB=$(SLICE)/6_detail_place.odb
+
+$(REPORTS)/tracker_paths.%.txt: FORCE
+	@mkdir -p $(@D)
+	TRACKER_SESSION=$* $(tracker_input.$*) TRACKER_OUT=$@ FLOW_MEMORIES=$(SLICE)/memories.txt \
+	$(call layout,scripts/tracker_paths.tcl,$(REPORTS)/tracker_paths.$*.log)
+
+$(REPORTS)/tracker_paths.txt: $(REPORTS)/tracker_paths.signoff.txt $(REPORTS)/tracker_paths.placed.txt
+	cat $^ > $@
+
+.PHONY: rebank-report test-rebank-report
+rebank-report: $(REPORTS)/memories.txt $(REPORTS)/tracker_paths.txt
+
+# The memory count fails on a slice that places the withdrawn memory and has
+# no GDS. Its log stays out of the folder that test-own-checks clears first.
+test-own-checks: test-rebank-report
+test-rebank-report:
+	@mkdir -p $(REPORTS)/tests
+	$(call must_fail,$(REPORTS)/tests/memory_report.log,$(REPORT_PYTHON) scripts/memory_report.py \
+	  $(REPORTS)/tests/memories.txt flow/withdrawn_memories.txt rnf_slice=tests/cases/memory_report/rnf_slice,\
+	  'final.v holds 1 of the withdrawn fakeregfile_64x64' 'final.def holds 1 of the withdrawn fakeregfile_64x64' \
+	  'rnf_slice/final.gds does not exist')
