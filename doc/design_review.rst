@@ -253,3 +253,72 @@ Each was run on the design as it then stood, and all five held for the plan.
      - Message model: its variant cluster that takes a line only while
        ``cl_req`` can accept ends in a deadlock; the cluster as specified
        does not.
+
+Closure findings
+----------------
+
+Counting the layouts of run 012 by cause, and the top's global route by
+place, gave four more findings. They touch the plan's budgets and
+floorplan, not its function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - The slice's minimum input delay of 0 asks each input to hold against
+       a launch at the slices' mean clock arrival with no clock-to-output,
+       about 30 ps harsher than anything the top presents. Hold repair
+       answered with 1,450 buffers a slice, 11,600 in the engine.
+     - low
+     - Hold budgets taken from what the top presents at FF: inputs +25 ps,
+       data outputs -13 ps and status outputs -20 ps from the mean arrival
+       (Tracker slice ports, Port budgets).
+     - Hold-buffer count (run 013) and the project's flat hold check on the
+       routed hierarchy with the new slice.
+   * - R20
+     - The scan stitch orders each chain by place before the clock tree
+       exists, so about 6,400 of the slice's 9,088 hops join flops on
+       different clock branches. With up to 59 ps between gated branches,
+       hold repair puts buffers on 1,177 hops of a slice and 4,085 at the
+       top, about 13,500 in the engine, most of which the flat check shows
+       to be spare.
+     - low
+     - Open. Stitching each chain gate group by gate group (the gates are
+       in the netlist when the chains are stitched), or again after the
+       tree by leaf net and arrival, would remove most of them.
+     - Hold-buffer count (run 013). Scan shift through every chain passes
+       with the buffers in place.
+   * - R21
+     - The top's ECO moves clock branches toward the slices' latency and
+       then repairs hold on estimates of wires that it routes afterwards.
+       Its two rounds added 4,699 hold buffers, of which the flat check
+       shows about 3,600 to be spare.
+     - low
+     - Open. A repair on the extracted parasitics of the routed result,
+       with spare buffers taken out, would remove them.
+     - Hold-buffer count (run 013).
+   * - R22
+     - The top's global route left 1,490 tracks over its adjusted capacity
+       in run 012, all but 18 of them horizontal. Most (1,076) sit at the
+       mouth of the row channel, where the column-0 buses leave the row
+       channel into the west band and run north or south there instead of
+       over the slices on M7. The rest sit where the return lines meet the
+       ``cl_rdat`` ports, which stood east of the middle, and under the
+       ``chi_rxdat`` ports. M7 over the slices was not short.
+     - medium
+     - ``cl_rdat`` ports over the middle column channel, scan outputs beside
+       the north row, ports four tracks apart, and a sixth of M4 and M5 kept
+       in global routing instead of a quarter. The bands' overflow fell from
+       413 to 156 tracks. Open at the mouth of the row channel: the column-0
+       line stages and queues can stand under the middle of their column,
+       or the west band can keep its vertical layers beside slices 0 and 4
+       for its own cells.
+     - Top routing (run 014): detailed routing closes with no violation and
+       sign-off's routing check passes; global routing still overflows at
+       the mouth of the row channel.
