@@ -336,17 +336,69 @@ repair, by leaf net and arrival. Either would remove nearly all of the
 takes a change to the stitch scripts of both levels and a new run of the
 scan shift check, and was not tried here.
 
+The release layouts
+-------------------
+
+With the new budgets in the slice's constraints and in its sign-off
+configuration (the ``*`` port entry's ``input_ns`` now starts at 0.025), both
+levels were built again at 8 threads from an empty folder, and ``make
+hold-buffers`` counted the final layouts (build of 04d89bf, whose figures the
+release run 016 reproduced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - slice, run 012
+     - slice, release
+     - top, run 012
+     - top, release
+   * - input ports
+     - 1,450
+     - 384
+     - 2,555
+     - 4,698
+   * - output ports
+     - 0
+     - 25
+     - 488
+     - 42
+   * - scan hops
+     - 1,177
+     - 1,324
+     - 4,085
+     - 4,246
+   * - from slice outputs
+     -
+     -
+     - 614
+     - 1,766
+   * - scan ports, scan enable, macro inputs, other
+     - 18
+     - 14
+     - 18
+     - 26
+   * - in all
+     - 2,645
+     - 1,747
+     - 7,760
+     - 10,778
+
+The engine holds 8 x 1,747 + 10,778 = 24,754 hold buffers, 4,166 fewer than
+the 28,920 of run 012. The slices give back 7,184, but the top takes 3,018
+more. Its ECO moved 24 clock branches toward the slices' latency where run
+012 moved 12, and the top's global-route repair put 2,934 buffers on its own
+input ports against run 012's 33. The slice signs off at +9.4 ps of hold
+(+11.5 ps in run 012) and the top at +5.5 ps (+8.0 ps). The top's input
+ports answer the engine's own budget of 0 at its pins, so those buffers are
+real for that budget; why the global route now repairs so many more of them
+was not traced.
+
 What was not checked
 --------------------
 
-- Sign-off was not run on the new slice. Its configuration lets an input's
-  minimum delay be at most 0 ns (the ``*`` port entry's ``input_ns``), so
-  its ``sdc`` check fails on the 25 ps budget until that figure becomes
-  0.025.
-- The new slice was built at 3 threads and timed flat on the flow's
-  parasitics, and the top was not rebuilt with its views, so neither the
-  top's clock balance to the new slice's latency nor its own repair with the
-  new views was run.
 - The margins that the counting script gives per cause assume that removing
   a buffer changes nothing else, and were checked by hand on two chains.
 - The top's ECO and scan-order remedies above are proposals, not runs.
+- The cause of the top's larger hold repair at global route on the release
+  layout was not traced.

@@ -49,3 +49,15 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 012,0f98681,sawatch_rnf,detail_route,1.4,,-1.1,,0,11481,
 012,0f98681,sawatch_rnf,eco,3.2,,5.9,,0,11755,
 012,0f98681,sawatch_rnf,final,5.5,0,8.1,,0,11841,
+014,9fc533a,sawatch_rnf,global_route,-175.4,-15382.1,,851,,,
+014,9fc533a,sawatch_rnf,global_route,0,0,,77,,,
+014,9fc533a,sawatch_rnf,global_route,0,0,,114,,,
+014,9fc533a,sawatch_rnf,global_route,0,0,,219,,,
+014,9fc533a,sawatch_rnf,global_route,-20.6,-20.6,,21,,,
+014,9fc533a,sawatch_rnf,global_route,0,0,,34,,,
+014,9fc533a,sawatch_rnf,global_route,-7.3,-11.8,,13,,,
+014,04d89bf,sawatch_rnf,detail_route,,,,,7379,,
+014,04d89bf,sawatch_rnf,global_route,-129.0,-263.0,,1367,,,
+014,04d89bf,sawatch_rnf,detail_route,,,,,0,,
+015,9fc533a,rnf_slice,final,102.5,0,11.5,,0,,34562
+015,9fc533a,sawatch_rnf,final,22.4,0,8.0,,0,11702,64368
