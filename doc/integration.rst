@@ -6,17 +6,18 @@ cluster and its mesh stop. It is a hard block with the cluster interface on
 the south edge, the CHI port on the north edge, and AHB-Lite, reset and scan
 on the west edge. Everything runs on ``clk``. The ports and registers are in
 the specification (Sawatch-RNF interface), and this note covers what the chip
-around the engine must provide. Layout figures come from run 012, the routed
-and signed-off layout of the top at commit 8699f81 with the slice at 36c7fbc.
+around the engine must provide. Layout figures come from run 016, the release
+run at commit afa9130 for both levels. The power and drop figures are those
+of run 012 (the top at commit 8699f81 with the slice at 36c7fbc).
 
 Outline and pins
 ----------------
 
 The die is 547.776 x 299.16 um, with the core 2.16 um inside it on every side
-(run 012). The origin is the south-west corner. Signal pins are on M4 along
+(run 016). The origin is the south-west corner. Signal pins are on M4 along
 the west edge and on M5 along the north and south edges.
 
-.. list-table:: Pins by edge, run 012
+.. list-table:: Pins by edge, run 016
    :header-rows: 1
 
    * - edge
@@ -28,12 +29,12 @@ the west edge and on M5 along the north and south edges.
      - ``cl_*``
      - 534
      - M5
-     - x from 213.0 to 345.8
+     - x from 44.6 to 308.6
    * - north
      - ``chi_*``
      - 650
      - M5
-     - x from 187.5 to 310.7
+     - x from 269.2 to 493.9
    * - north
      - ``clk``
      - 1
@@ -43,17 +44,17 @@ the west edge and on M5 along the north and south edges.
      - ``ahb_*``
      - 86
      - M4
-     - y from 271.7 to 279.9
+     - y from 271.2 to 287.5
    * - west
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 73
      - M4
-     - y from 148.1 to 270.3
+     - y from 157.9 to 270.6
    * - west
      - ``rst_n``
      - 1
      - M4
-     - y = 11.292
+     - y = 11.388
 
 The engine routes its signals on M1 to M7 and covers the whole die with its
 M7 to M9 supply mesh. The supply pins are the M9 straps, 2 um wide and running
@@ -74,7 +75,7 @@ both levels, midway between the early and late arrival. Sign-off gives the
 mean arrival at the top's port registers, against which every port budget is
 taken.
 
-.. list-table:: Clock arrival behind the ``clk`` pin, run 012 (ps)
+.. list-table:: Clock arrival behind the ``clk`` pin, run 016 (ps)
    :header-rows: 1
 
    * - corner
@@ -84,30 +85,30 @@ taken.
      - skew
      - mean at the port registers
    * - SS
-     - 486.8 to 538.0
-     - 486.9 to 520.3
-     - 538.0
-     - 51.2
-     - 506.9
+     - 486.4 to 537.6
+     - 486.3 to 532.1
+     - 537.6
+     - 51.3
+     - 511.4
    * - TT
      -
      -
      -
      -
-     - 394.1
+     - 398.1
    * - FF
-     - 307.9 to 350.9
-     - 310.1 to 339.4
-     - 350.9
-     - 43.0
-     - 329.9
+     - 315.2 to 351.1
+     - 313.7 to 346.7
+     - 351.1
+     - 37.4
+     - 333.5
 
 The latest flop is 57 ps inside the 595 ps cap at SS. The chip's clock tree
 must deliver ``clk`` to the engine's pin ahead of the interface flops of the
 mesh stop and the cluster by the mean arrival of the table, corner by corner,
 because the port budgets below assume that those flops and the engine's port
-registers see the same edge. The port registers lie within 16.4 ps of that
-mean at SS (run 012), inside the 55.6 ps window.
+registers see the same edge. The port registers lie within 18.7 ps of that
+mean at SS (run 016), inside the 55.6 ps window.
 
 Reset
 -----
@@ -147,7 +148,7 @@ The engine has full scan on 36 chains, ``scan_in[35:0]`` to
 4\ *s* + 3 run through slice *s* (``u_slice``\ *s*), and chains 32 to 35
 through the top's own flops.
 
-.. list-table:: Scan chains, run 012
+.. list-table:: Scan chains, run 016
    :header-rows: 1
 
    * - chains
@@ -170,7 +171,7 @@ The lengths are those that the flow stitched (``5_scan_stitch.chains`` of
 both levels). The project's scan shift check shifted a pattern through the
 four chains of the slice alone and the 36 chains of the engine, 40 in all,
 with ``rst_n`` held high. Every bit came out after exactly as many cycles as
-its chain has flops (run 012). A full load takes 4,496 shift cycles, about
+its chain has flops (run 016). A full load takes 4,496 shift cycles, about
 45 us. The scan flops have only an inverting output, so a bit is inverted once
 at every flop, and a chain with an odd number of flops returns its input
 inverted. The two flops of the reset synchronizer are not in any chain, and
@@ -328,9 +329,9 @@ register-file libraries.
 What the chip must not change
 -----------------------------
 
-The views and every figure in this note are of the layout of run 012. The
-chip may place the engine and connect to it, but must leave the following as
-they are, or build and sign off both levels again:
+The views and the layout figures in this note are of run 016. The chip may
+place the engine and connect to it, but must leave the following as they are,
+or build and sign off both levels again:
 
 * the outline, the pin positions and layers, and the clock entry at the
   north-east corner. The top's floorplan and the column order of the slices,

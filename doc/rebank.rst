@@ -38,11 +38,12 @@ the read address into its address register at one edge, and the record
 register (``u_tracker.record``) takes the word of the selected bank at the
 next. The bank is selected by ``read_entry_q[0]``, the registered entry bit.
 
-All figures in this note come from run 012, with the slice's layout and
-sign-off run at commit 36c7fbc and the top's at 8699f81. Figures that rest on
-the register files are estimates, because both macros have a typical timing
-view only. Sign-off times them with a 10% derate, so the macro's 218 ps from
-clock to read data is taken as 239.8 ps.
+The layout and timing figures in this note come from run 016, the release
+run at commit afa9130 for both levels. The request latencies are those of run
+012, with the slice's sign-off run at commit 36c7fbc and the top's at 8699f81.
+Figures that rest on the register files are estimates, because both macros
+have a typical timing view only. Sign-off times them with a 10% derate, so
+the macro's 218 ps from clock to read data is taken as 239.8 ps.
 
 No withdrawn macro
 ------------------
@@ -55,7 +56,7 @@ RTL instantiates go to ``memories.txt``, the only list from which synthesis
 and the layout stages take the macros' LEF and Liberty. If the RTL
 instantiates a withdrawn memory, the script stops the build.
 
-In run 012, ``released.txt`` of both levels holds 17 of the kit's 18
+In run 016, ``released.txt`` of both levels holds 17 of the kit's 18
 memories, all but ``fakeregfile_64x64``. ``memories.txt`` of both levels holds
 ``fakeregfile_128x64`` and ``fakeregfile_32x46``.
 
@@ -66,7 +67,7 @@ the eight slices as blocks, so their register files are counted at the slice
 level. The top's GDS has the slice merged in, where the slice's cell
 references each register file four times and is itself placed eight times.
 
-.. list-table:: Register-file instances in the final layouts of run 012
+.. list-table:: Register-file instances in the final layouts of run 016
    :header-rows: 1
 
    * - level and file
@@ -113,56 +114,57 @@ Tracker read
 We timed the slice in a session of the layout tool on sign-off's netlist of
 the slice, with sign-off's SS parasitics and the constraints that sign-off
 applied. The session finds the slice's worst path where sign-off does
-(``snp_in_valid`` to ``u_snoop.snoop_hash_q[48]``), at 102.0 ps against
-sign-off's 102.5 ps. For each bank we took the worst setup path through the
-read data of its two macros. Both end at ``u_tracker.record[14]`` and start
+(``u_entry.state[0]`` to ``u_entry.state[174]``), at 124.4 ps against
+sign-off's 125.2 ps. For each bank we took the worst setup path through the
+read data of its two macros. Both end at ``u_tracker.record[36]`` and start
 from the low macro.
 
-.. list-table:: Worst read path of each bank at SS, run 012 (ps)
+.. list-table:: Worst read path of each bank at SS, run 016 (ps)
    :header-rows: 1
 
    * - step
      - bank 0
      - bank 1
    * - clock at the macro (early tap)
-     - 161.5
-     - 160.0
-   * - clock to ``rdata_out[14]`` (estimate)
+     - 160.8
+     - 160.3
+   * - clock to ``rdata_out[36]`` (estimate)
      - 239.8
      - 239.8
-   * - bank select (``_37599_``, AO33x2, with its wire)
-     - 69.2
-     - 88.2
-   * - load enable of the record register (``_37600_``, AO21x1)
-     - 38.4
-     - 38.4
-   * - data arrival at ``u_tracker.record[14]/D``
-     - 509.0
-     - 526.5
+   * - bank select (``_37443_``, AO33x2, with its wire)
+     - 69.3
+     - 86.7
+   * - load enable of the record register (``_37444_``, AO21x1)
+     - 38.2
+     - 38.2
+   * - data arrival at ``u_tracker.record[36]/D``
+     - 508.1
+     - 525.0
    * - required time
-     - 1,238.9
-     - 1,238.9
+     - 1,239.3
+     - 1,239.3
    * - slack (estimate)
-     - 729.9
-     - 712.4
-   * - slack after detailed placement, ideal clock (estimate)
+     - 731.2
+     - 714.3
+   * - slack after detailed placement, ideal clock, at ``record[14]``
+       (estimate)
      - 696.7
      - 676.6
 
-From the macro's clock pin to the record register the read takes 347.5 ps
-from bank 0 and 366.5 ps from bank 1 of the 1,111 ps period, so it stays one
-cycle with room to spare. The bank select's own share is 69.2 ps from the
-west column and 88.2 ps from the east one, against about 60 ps in the plan
+From the macro's clock pin to the record register the read takes 347.3 ps
+from bank 0 and 364.7 ps from bank 1 of the 1,111 ps period, so it stays one
+cycle with room to spare. The bank select's own share is 69.3 ps from the
+west column and 86.7 ps from the east one, against about 60 ps in the plan
 (Sawatch-RNF plan, Timing budgets). These are SS cells on sign-off's wires,
 but their input slew is the macro's, from its typical view, so they are
 estimates too. The select bit itself fans out through two buffers to the 53
 record bits that are read back. Its worst path, from ``read_entry_q[0]`` to
-``u_tracker.record[36]``, has 656.2 ps of slack and rests on no macro.
+``u_tracker.record[36]``, has 656.4 ps of slack and rests on no macro.
 
 The paths that load the macros' address registers end at a macro's setup
 time, which also comes from the typical view. Their worst slacks at sign-off
-are 130.1 ps into a read address pin and 138.3 ps into the read enable of
-bank 0, and 123.7 ps and 136.8 ps for bank 1 (estimates). All four start at
+are 149.9 ps into a read address pin and 151.3 ps into the read enable of
+bank 0, and 141.4 ps and 132.4 ps for bank 1 (estimates). All four start at
 ``u_entry.state`` and run through the pick of entries waiting to issue.
 
 Reissue path
@@ -179,7 +181,7 @@ register. The record's address is folded to its home index and added to
 ``HN_BASE``, and for a reissue the RetryAck's SrcID replaces that target
 before the TXREQ flit register (``u_issue.req_out_flit``).
 
-.. list-table:: Reissue path at SS, run 012 (slack in ps)
+.. list-table:: Reissue path at SS, run 016 (slack in ps)
    :header-rows: 1
 
    * - stage
@@ -191,39 +193,40 @@ before the TXREQ flit register (``u_issue.req_out_flit``).
      - ``u_retry.reissue_valid``
      - ``u_trk_b0_hi.u_macro/ren_in``
      - 446.2 (estimate)
-     - 402.8 (estimate)
+     - 456.3 (estimate)
    * - launch, bank 1
      - ``u_retry.reissue_valid``
      - ``u_trk_b1_hi.u_macro/ren_in``
      - 467.7 (estimate)
-     - 460.3 (estimate)
+     - 477.6 (estimate)
    * - read, bank 0
      - ``u_trk_b0_lo.u_macro``
-     - ``u_tracker.record[14]``
+     - ``u_tracker.record[14]`` placed, ``[36]`` signed off
      - 696.7 (estimate)
-     - 729.9 (estimate)
+     - 731.2 (estimate)
    * - read, bank 1
      - ``u_trk_b1_lo.u_macro``
-     - ``u_tracker.record[14]``
+     - ``u_tracker.record[14]`` placed, ``[36]`` signed off
      - 676.6 (estimate)
-     - 712.4 (estimate)
+     - 714.3 (estimate)
    * - issue
      - ``u_tracker.record_valid``
      - ``u_issue.req_out_flit[10]``
      - 65.9
-     - 146.2
+     - 135.4
 
 The placed figures come from a session on the slice's database after
 detailed placement (``6_detail_place``), with the flow's SDC, an ideal clock
 and parasitics estimated from placement, in the same way as the flow's placed
 report. That session gives the same worst path as the flow's report
 (``placed_setup.rpt``, 65.87 ps), which is the issue stage of the reissue. The
-signed-off figures come from the sign-off session above. The launch stages
-lose slack after the clock tree because the macros are clocked from an early
-tap (Sawatch-RNF plan, Clock), which in this session reaches them 82.6 ps
-before the reissue register, OCV included. The issue stage gains 80.3 ps
-after the clock tree and is the only stage whose slack does not rest on the
-macros' view.
+signed-off figures come from the sign-off session above. The macros are
+clocked from an early tap (Sawatch-RNF plan, Clock), which in this session
+reaches them 82.3 ps (bank 0) and 81.7 ps (bank 1) before the reissue
+register, OCV included. The launch stages still gain about 10 ps after the
+clock tree, because repair after placement upsized their cells and made the
+logic about 92 ps faster. The issue stage gains 69.5 ps after the clock tree
+and is the only stage whose slack does not rest on the macros' view.
 
 Request latency
 ---------------
