@@ -108,7 +108,7 @@ def main():
         lines.append(f"  {net}: {len(points)} feed points on {', '.join(layers)}")
     lines.append(f"supply {supply:.3f} V; power at the workload {power_mw:.1f} mW, "
                  f"so {power_mw / supply:.0f} mA is drawn, "
-                 f"{power_mw / supply / len(sources['VDD']):.1f} mA per VDD bump")
+                 f"{power_mw / supply / len(sources['VDD']):.2f} mA per VDD feed point")
     lines.append(f"IR drop {figures['ir_drop_mv']:.1f} mV ({figures['ir_drop_pct']:.2f}%)")
 
     with open(out, "w") as handle:
