@@ -7,8 +7,8 @@ the south edge, the CHI port on the north edge, and AHB-Lite, reset and scan
 on the west edge. Everything runs on ``clk``. The ports and registers are in
 the specification (Sawatch-RNF interface), and this note covers what the chip
 around the engine must provide. Layout figures come from run 016, the release
-run at commit afa9130 for both levels. The power and drop figures are those
-of run 012 (the top at commit 8699f81 with the slice at 36c7fbc).
+run at commit afa9130 for both levels, and so do the power and drop
+figures.
 
 Outline and pins
 ----------------
@@ -192,10 +192,10 @@ strap of the pad's net under each pad, 980 a rail, and sign-off reads them from
 ``signoff/sawatch_rnf.power.toml``.
 
 The drops were computed with the power of the sustained workload at TT,
-63.2 mW for each slice and 524.5 mW for the engine, about 750 mA from 0.7 V
-or 8.2 mA a bump on average (run 012).
+63.1 mW for each slice and 525 mW for the engine, about 750 mA from 0.7 V
+or 8.2 mA a bump on average (run 016).
 
-.. list-table:: Static drop, run 012
+.. list-table:: Static drop, run 016
    :header-rows: 1
 
    * - rail
@@ -204,15 +204,15 @@ or 8.2 mA a bump on average (run 012).
      - sum
      - left of 3%
    * - VDD
-     - 1.58% (11.0 mV at ``u_slice4``)
+     - 1.57% (11.0 mV at ``u_slice4``)
      - 0.89% (6.2 mV at ``u_trk_b0_hi``)
-     - 2.47%
-     - 0.53% (3.7 mV)
+     - 2.46%
+     - 0.54% (3.8 mV)
    * - VSS
-     - 1.40% (9.8 mV at ``u_slice2``)
+     - 1.39% (9.8 mV at ``u_slice2``)
      - 0.87% (6.1 mV at ``u_trk_b0_hi``)
-     - 2.27%
-     - 0.73% (5.1 mV)
+     - 2.26%
+     - 0.74% (5.2 mV)
 
 The sum adds the two worst points, which lie in different places, so it is an
 upper bound on the engine's share. The rest of the 3% is left to the chip for

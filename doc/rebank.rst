@@ -38,9 +38,9 @@ the read address into its address register at one edge, and the record
 register (``u_tracker.record``) takes the word of the selected bank at the
 next. The bank is selected by ``read_entry_q[0]``, the registered entry bit.
 
-The layout and timing figures in this note come from run 016, the release
-run at commit afa9130 for both levels. The request latencies are those of run
-012, with the slice's sign-off run at commit 36c7fbc and the top's at 8699f81.
+Every figure in this note comes from run 016, the release run at commit
+afa9130 for both levels (``make rebank-report`` on its build gives the macro
+counts and the tracker's paths).
 Figures that rest on the register files are estimates, because both macros
 have a typical timing view only. Sign-off times them with a 10% derate, so
 the macro's 218 ps from clock to read data is taken as 239.8 ps.
@@ -244,12 +244,12 @@ every column are used, with NODE and HNMAP changed from their reset values. The
 run fails if any of them reaches TXREQ in other than six cycles, and it
 reports the worst of them.
 
-.. list-table:: Request latency, sign-off runs of run 012 (cycles, bound 7)
+.. list-table:: Request latency, sign-off runs of run 016 (cycles, bound 7)
    :header-rows: 1
 
    * - design simulated
-     - slice's run (36c7fbc)
-     - top's run (8699f81)
+     - slice's run (afa9130)
+     - top's run (afa9130)
    * - RTL
      - 6
      - 6

@@ -61,3 +61,6 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 014,04d89bf,sawatch_rnf,detail_route,,,,,0,,
 015,9fc533a,rnf_slice,final,102.5,0,11.5,,0,,34562
 015,9fc533a,sawatch_rnf,final,22.4,0,8.0,,0,11702,64368
+016,afa9130,rnf_slice,final,125.2,0,9.4,,0,5954,33762
+016,afa9130,sawatch_rnf,global_route,-129.0,-263.0,,1367,,,
+016,afa9130,sawatch_rnf,final,8.9,0,5.5,,0,12123,68324

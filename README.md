@@ -13,50 +13,57 @@ slice `rnf_slice` (64 entries and eight register-file macros each).
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
-**Both levels pass sign-off.** The recorded whole runs of the slice and of the
-top end in SIGNOFF PASS (run 012; the top's levels check reads the slice's
-passing run), and the project's own checks pass on both levels' sign-off
-netlists and parasitics. Open items are listed below: the size limits as
-locked, separate data and response (not taken by the engine), and a
-`make signoff` timed in one run from a clean checkout.
+**Release 1.0 passes sign-off at both levels.** It is commit afa9130, tagged
+`v1.0`. One `make signoff` from a clean checkout of that commit, with an empty
+build folder, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS
+for the slice and for the top, with every one of the project's own checks
+passing (run 016, 1 h 55 min on this machine). Later commits change only
+documents and records. What stays open is listed below: separate data and
+response (not taken by the engine), the top's global-route overflow at the
+mouth of the row channel, and two causes of hold buffers that were found but
+not removed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs table in
-[runs/runs.csv](runs/runs.csv), records in `runs/`, sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)). The sign-off figures are those of the
-recorded whole runs of run 012, the slice's at commit 36c7fbc and the top's at
-8699f81, on layouts of the same RTL and flow. Figures that rest on the register files
-are estimates, because those macros have a typical timing view only. RTL
-freeze: commit 948c3cd (first frozen at 20a8ab3; see below).
+Figures come from run 016, the release run at afa9130, unless the last column
+names another (runs table in [runs/runs.csv](runs/runs.csv), records in
+`runs/`, sign-off figures in [runs/signoff.csv](runs/signoff.csv)). Figures
+that rest on the register files are estimates, because those macros have a
+typical timing view only. RTL freeze: commit 948c3cd (first frozen at
+20a8ab3; see below).
 
 | target | limit | slice `rnf_slice` | top `sawatch_rnf` | from |
 |---|---|---|---|---|
-| request latency, cluster to TXREQ flit | at most 7 cycles | | 6 cycles | bench, `test=latency` |
+| request latency, cluster to TXREQ flit | at most 7 cycles | | 6 cycles (RTL and both netlists) | bench, `test=latency` |
 | read stream at a 1,024-cycle round trip | at least 990 beats/kcycle | | 993 (round trip 1,025) | bench, `test=workload` |
 | half reads, half writes, one request a cycle | at least 990 requests/kcycle | | 1,000 | bench, `test=mixed` |
 | random-address read stream | reported (known limit) | | 801 beats/kcycle | bench, `test=random` |
 | snoop against pending requests | one cycle | one-cycle decision over 64 entries | | `rnf_snoop`, `test=snoop` |
-| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +102.5 ps | +22.4 ps | sign-off, run 012 |
-| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +11.5 ps (FF) | +8.0 ps (FF) | sign-off, run 012 |
-| shift mode (100 MHz), hold | slack at least 0 | +33.4 ps (SS) | +25.1 ps (SS) | sign-off, run 012 |
-| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 538.0 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
-| skew over all flops of the hierarchy | at most 100 ps | 27.5 ps inside the slice | 51.2 ps over all 90,887 flops, flat (SS; 43.0 ps at FF) | sign-off; own clock-tree check |
-| utilization of the partition (routed) | 54% | 54.33% | | sign-off, run 012 |
+| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +125.2 ps | +8.9 ps (flat over both levels +3.0 ps) | sign-off; own flat timing |
+| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +9.4 ps (FF) | +5.5 ps (FF; flat +5.5 ps) | sign-off; own flat timing |
+| shift mode (100 MHz), hold | slack at least 0 | +12.6 ps (SS), +9.4 ps (FF) | +31.7 ps (SS), +5.5 ps (FF) | sign-off |
+| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 537.6 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
+| skew over all flops of the hierarchy | at most 100 ps | 27.5 ps inside the slice | 51.3 ps over all 90,887 flops, flat (SS; 37.4 ps at FF) | sign-off; own clock-tree check |
+| registers on port paths | within 55.6 ps of the mean arrival | 14.6 ps | 18.7 ps (functional mode, SS) | sign-off clocks |
+| utilization of the partition (routed) | 54% | 54.02% | | sign-off |
+| outline | at most 14,600 um2 slice, 165,500 um2 top | 14,465.7 um2 | 163,872.7 um2 (547.78 x 299.16 um) | sign-off goals |
 | channels between slices | at most 12 um | | 5.40 um (columns), 11.88 um (rows) | own layout-targets check |
-| SLVT share of instances | at most 25% | 0% | 0% (of 336,847 cells in the engine) | own layout-targets check |
-| layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing, run 012 |
-| static IR drop | 1% slice, 2% top (3% in all) | 0.89% | 1.58% VDD, 1.40% VSS | sign-off, run 012 |
-| cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 28,713 | 37,995 (queues and line stages kept) | sign-off size, run 012 |
-| mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 27 of 30, 20 of 20 | sign-off mutants, landing check at d66bbc4 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage, landing check at d66bbc4 |
+| SLVT share of instances | at most 25% | 0% | 0% (of 334,396 cells in the engine) | own layout-targets check |
+| layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing |
+| static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.57% VDD, 1.39% VSS (engine 525 mW) | sign-off |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 28,713 | 37,995 (queues and line stages kept) | sign-off size; the plan, Sizes |
+| cells (placed, without fill) | | 35,434 (1,747 hold buffers) | 73,091 (10,778 hold buffers) | `make cell-counts` |
+| mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/interface.rst), the plan, the slice ports, the
-  design review (R1 to R18) and the integration notes are written. The two
+- The specification (doc/interface.rst), the plan with its size breakdown
+  by unit, the slice ports with their budgets, the design review (R1 to R22),
+  the integration notes and the tracker rebank note are written. The two
   protocol models pass (`make model`), each broken variant that shows a rule
   to be needed fails as it must, and the five counterexamples of the first
   models are replayed by the bench.
@@ -64,57 +71,65 @@ Closed:
   and two changes followed at 948c3cd, each for a finding: every request flit
   now carries Size 6 (second review, R16), and the top sets the CompAck
   opcode at its TXRSP port register instead of staging the slices' constant
-  opcode pins (sign-off's constrained-endpoint and crossing checks of the
-  top). All 64 register files are the listed 32x46 and 128x64 macros; the
-  withdrawn 64x64 macro is dropped from the kit's list by script, and a check
-  fails the build if its name appears in a list, netlist or DEF.
+  opcode pins. All 64 register files are the listed 32x46 and 128x64 macros;
+  the withdrawn 64x64 macro is dropped from the kit's list by script, and the
+  release's netlists, DEFs and GDS hold none (`make rebank-report`).
 - The bench passes all twelve runs on the RTL and on both netlists, with the
   latency, read-stream and mixed goals met.
-- The slice is routed to a filled GDS with its views, and its whole sign-off
-  run, recorded, ends in SIGNOFF PASS (run 012).
-- The top is routed on M1 to M7 under its M7 to M9 mesh, filled and merged to
-  GDS, and its whole sign-off run, recorded, ends in SIGNOFF PASS (run 012):
-  setup +22.4 ps, hold +8.0 ps, 1.58% drop, port-register skew 16.4 ps, no
-  DRC, router or LVS fault.
-- The project's own checks (`make own-checks`) pass: flat setup +22.5 ps and
-  hold +7.5 ps across the hierarchy, insertion at most 538.0 ps and skew
-  51.2 ps over all flops, the layout targets, scan shift through all 40
-  chains, and the four-state reset simulation.
+- Both levels are routed with no violation, filled and merged to GDS, and
+  their sign-off runs in the release run end in SIGNOFF PASS.
+- The project's own checks (`make own-checks`) pass on the release layouts:
+  flat setup +3.0 ps and hold +5.5 ps across the hierarchy, insertion at
+  most 537.6 ps and skew 51.3 ps over all 90,887 flops, the layout targets,
+  scan shift through all 36 chains of the top and the slice's four, and the
+  four-state reset simulation.
+- The slice's hold budgets follow what the top presents (run 013), which
+  took its hold buffers from 2,645 to 1,747.
+- `make signoff` was run twice from a clean checkout: at 9fc533a (run 015),
+  where it reproduced run 012's recorded figures exactly, and at the release
+  commit (run 016).
+- `make handoff` writes the views for chip integration from the layouts that
+  passed sign-off, and every stage, view and merge is rebuilt by the content
+  of its inputs.
 - The landing check (`make test`) passes from a clean checkout.
 
 Open:
 
-- `make signoff` has not been timed as one run from a clean checkout. Its
-  parts ran one after another on one build here (run 012): `make top` from
-  an empty build, the slice's and the top's whole sign-off runs, and the own
-  checks.
-- The random-address read stream gives about 800 beats per 1,000 cycles,
-  because one full slice holds up the in-order ingress. This is a known limit
-  of the plan, measured and reported, not a target.
 - Separate data and response (DataSepResp with RespSepData) are not taken:
   the home nodes must answer this engine's reads with CompData (second
   review, R17). The bench run that checks it fails and is listed in
   [signoff/pending](signoff/pending).
-- Global routing of the top leaves tracks over the adjusted capacity in the
-  bands, which detailed routing absorbs with no violation (run 012).
-- Cell counts are above the plan's estimates (slice 28,713 against 26,000,
-  top 37,995 against 16,000). The top's staging queues and credit
-  pool were not in its estimate. The locked size limits are twice the
-  specification's estimates, so the top passes the size check only against
-  the locked figure; this stands in the pending list as `planned_size`.
-
+- Global routing of the top overflows by 1,367 tracks over its adjusted
+  capacity, 1,211 of them at the mouth of the row channel, where the column-0
+  buses detour through the west band. Detailed routing closes with no
+  violation and sign-off's routing check passes (run 014, R22).
+- Hold buffers remain on scan hops across clock branches (1,324 a slice,
+  4,246 at the top) and after the top's ECO branch moves; both causes are
+  found and not removed (run 013, R20 and R21). The top's own hold buffers
+  rose from 7,760 to 10,778 in the release layout, and why its global-route
+  repair now takes so many more on its input ports was not traced.
+- Survivors of sign-off's mutation check in run 016: two lost resets at the
+  top and an early clock gate in the slice (a snoop arbitration order
+  survived an earlier draw). Each is argued in [tb/README.rst](tb/README.rst);
+  none is proved equivalent.
+- The random-address read stream gives about 800 beats per 1,000 cycles,
+  because one full slice holds up the in-order ingress. This is a known limit
+  of the plan, measured and reported, not a target.
+- The bench's twelve runs take about 46 s, over sign-off's 40 s advisory
+  (a note, not a failure).
 
 ## Building and testing
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (30 min at d66bbc4) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (26 min at bd66bec) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
-| `make slice` | the slice from RTL to GDS and its views for the top | about 9 min on 8 threads |
-| `make top` | both levels from RTL to GDS (the slice first) | about 35 min on 8 threads from an empty build; 24 min for the top from its power grid on |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks | not timed in one run: the slice's sign-off run takes about 35 min, the top's about 110 min with its DRC, and the own checks 3 min, on top of `make top` |
-| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | about 3 min on 4 threads with a signed-off build |
-| `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 3 min |
+| `make slice` | the slice from RTL to GDS and its views for the top | about 3 min on 8 threads |
+| `make top` | both levels from RTL to GDS (the slice first) | about 20 min on 8 threads from an empty build |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 1 h 55 min (run 016) |
+| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | 2 min 43 s after `make signoff` |
+| `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 2 min |
+| `make cell-counts hold-buffers rebank-report` | placed cells by kind, hold buffers by cause, and the rebank note's macro counts and tracker paths, in `build/reports/` | a few minutes |
 
 Results go to `build/`, which is best made a link to a folder under
 `/var/cache` by hand. Every stage is redone when the content of its inputs
@@ -135,10 +150,10 @@ Debian's `rumur`.
 | `tb/` | the testbench, its reference model, and the scan and reset simulations (`tb/own/`) |
 | `protocol/` | the Murphi models of the protocol and of the slice pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | one script per layout stage, for the slice and the top (`flow/top/`) |
-| `scripts/` | the project's own checks and build helpers |
+| `flow/` | one script per layout stage, for the slice and the top (`flow/top/`), and the hand-off views (`flow/handoff/`) |
+| `scripts/` | the project's own checks, reports and build helpers |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification (`interface.rst`), the plan, the slice ports, the design review and the integration notes |
+| `doc/` | the specification (`interface.rst`), the plan, the slice ports, the design review, the integration notes and the tracker rebank note (`rebank.rst`) |
 | `runs/` | the runs table and the records of the runs that decided something |
 | `tests/cases/` | test inputs that the project wrote |
