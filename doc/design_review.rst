@@ -279,8 +279,9 @@ floorplan, not its function.
      - Hold budgets taken from what the top presents at FF: inputs +25 ps,
        data outputs -13 ps and status outputs -20 ps from the mean arrival
        (Tracker slice ports, Port budgets).
-     - Hold-buffer count (run 013) and the project's flat hold check on the
-       routed hierarchy with the new slice.
+     - Hold-buffer count (run 013): 1,747 a slice instead of 2,645. The
+       project's flat hold check on the release layouts passes at +5.5 ps
+       (run 016).
    * - R20
      - The scan stitch orders each chain by place before the clock tree
        exists, so about 6,400 of the slice's 9,088 hops join flops on
