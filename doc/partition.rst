@@ -274,5 +274,7 @@ The scan inputs are fed by the previous chain's last flop or the top's
 (their requirement is 21.2 ps before the mean arrival) and keep 0 as well.
 
 These figures were measured on the sign-off netlists and parasitics of both
-levels with the project's flat timing. A change of the top's floorplan or
-clock balance must measure them again.
+levels of run 012 with the project's flat timing. A change of the top's
+floorplan or clock balance must measure them again. The release layouts (run
+016) moved the top's ports and were not measured pin by pin, but the flat
+hold check passes on them at +5.5 ps at FF.
