@@ -18,10 +18,11 @@ The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 build folder, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS
 for the slice and for the top, with every one of the project's own checks
 passing (run 016, 1 h 55 min on this machine). Later commits change only
-documents and records. What stays open is listed below: separate data and
-response (not taken by the engine), the top's global-route overflow at the
-mouth of the row channel, and two causes of hold buffers that were found but
-not removed.
+documents, records and one label in the hand-off summary (the current per
+feed point, which it had called per bump). What stays open is listed below:
+separate data and response (not taken by the engine), the top's global-route
+overflow at the mouth of the row channel, and two causes of hold buffers that
+were found but not removed.
 
 ## Targets and results
 
