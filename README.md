@@ -123,7 +123,7 @@ Open:
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 30 min (26 min at bd66bec) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (26 min at 38db420, after the release) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
 | `make slice` | the slice from RTL to GDS and its views for the top | about 3 min on 8 threads |
 | `make top` | both levels from RTL to GDS (the slice first) | about 20 min on 8 threads from an empty build |
