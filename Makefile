@@ -119,9 +119,14 @@ SLICE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_det
 $(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_antenna 11_eco 12_fill,$(eval slice_stage_corners.$(stage) := SS FF))
 slice_stage_corners.final := SS TT FF
 
+# The clock tree stage stitches the chains again, from the listing of the
+# stitch by place.
+slice_stage_extra.7_clock_tree := flow/scan_order.tcl $(SLICE)/5_scan_stitch.chains
+$(SLICE)/7_clock_tree.odb: export FLOW_SCAN_CHAINS := $(SLICE)/5_scan_stitch.chains
+
 define slice_stage
-$(SLICE)/$(1).stamp: FORCE $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS)
-	+@sh scripts/stamp.sh $$@ $(slice_stage_script.$(1)) $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) \
+$(SLICE)/$(1).stamp: FORCE $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) $(slice_stage_extra.$(1))
+	+@sh scripts/stamp.sh $$@ $(slice_stage_script.$(1)) $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) $(slice_stage_extra.$(1)) \
 	  -- $(FLOW_SETTINGS) $(slice_stage_corners.$(1)) $(foreach corner,$(slice_stage_corners.$(1)),$($(corner)_LIBS))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).stamp

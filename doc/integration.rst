@@ -167,8 +167,8 @@ through the top's own flops.
      - top
      - 4,496
 
-The lengths are those that the flow stitched (``5_scan_stitch.chains`` of
-both levels). The project's scan shift check shifted a pattern through the
+The lengths are those that the flow stitched (``7_clock_tree.chains`` of
+both levels, the order after the clock tree). The project's scan shift check shifted a pattern through the
 four chains of the slice alone and the 36 chains of the engine, 40 in all,
 with ``rst_n`` held high. Every bit came out after exactly as many cycles as
 its chain has flops (run 016). A full load takes 4,496 shift cycles, about

@@ -672,7 +672,9 @@ DFT
 The design has full scan. The flops are the ASAP7 SDFH scan flops, which have
 only a QN output, so every chain inverts and the scan shift simulation expects
 that. Non-scan flops are swapped after the floorplan, and the chains are
-stitched by location after global placement. Each slice has four chains, the
+stitched by location after global placement. Once the clock tree is built,
+each chain is stitched again over the same flops, by clock leaf net and
+branch, before hold repair. Each slice has four chains, the
 top has four of its own, and the 36 chains are on ``scan_in[35:0]`` and
 ``scan_out[35:0]`` (slices on 0 to 31, top on 32 to 35). Clock gates are ICG
 cells behind ``rnf_clkgate`` with their test enable on ``scan_en``. The two

@@ -137,8 +137,10 @@ $(SIM_CELLS)/models.done:
 # scan shift through every chain at both levels
 
 SCAN := $(CHECKS)/scan
-SLICE_CHAINS := $(SLICE)/5_scan_stitch.chains
-TOP_CHAINS := $(TOP)/5_scan_stitch.chains
+# The clock tree stage stitches the chains again, so its listing is the one
+# of the final netlist.
+SLICE_CHAINS := $(SLICE)/7_clock_tree.chains
+TOP_CHAINS := $(TOP)/7_clock_tree.chains
 
 $(SCAN)/rnf_slice.log: $(NETLISTS)/rnf_slice.path $(SIM_CELLS)/models.done tb/own/scan_shift_tb.sv
 	@mkdir -p $(@D)

@@ -2,6 +2,7 @@
 # early tap of the register tree, then setup and hold repair at both corners.
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan_order.tcl]
 
 read_db $::env(FLOW_INPUT)
 read_constraints
@@ -167,6 +168,13 @@ estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)
 report_clock_skew > $reports/clock_skew.rpt
 report_clock_latency > $reports/clock_latency.rpt
+
+# The chains were stitched by place before the tree, and most of their hops
+# joined flops on different leaf nets. They are stitched again by leaf net
+# and branch before hold repair, so that few hops see the skew between
+# branches.
+restitch_scan_chains $::env(FLOW_SCAN_CHAINS) $::env(FLOW_OUTPUT).chains {}
+estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_design

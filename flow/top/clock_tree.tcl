@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. scan_order.tcl]
 
 read_db $::env(FLOW_INPUT)
 tool_settings
@@ -417,6 +418,12 @@ estimate_parasitics -placement
 
 set reports $::env(FLOW_REPORTS)
 report_clock_skew > $reports/7_clock_tree_skew.rpt
+
+# The top's own chains are stitched again by leaf net and branch, as in the
+# slice. A group's free registers hang on its registers' driver, which heads
+# their branch as a clock gate heads its own.
+restitch_scan_chains $::env(FLOW_SCAN_CHAINS) $::env(FLOW_OUTPUT).chains {*_registers_clock_driver}
+estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_design
