@@ -290,11 +290,11 @@ floorplan, not its function.
        top, about 13,500 in the engine, most of which the flat check shows
        to be spare.
      - low
-     - Open. Stitching each chain gate group by gate group (the gates are
-       in the netlist when the chains are stitched), or again after the
-       tree by leaf net and arrival, would remove most of them.
-     - Hold-buffer count (run 013). Scan shift through every chain passes
-       with the buffers in place.
+     - Each chain is stitched again after the tree, before hold repair, by
+       leaf net and clock branch. The scan-hop buffers fell to 127 in a
+       slice and 110 at the top (run 017, layouts only, not signed off).
+     - Hold-buffer count (runs 013 and 017). Scan shift through every chain
+       passes on the restitched layouts.
    * - R21
      - The top's ECO moves clock branches toward the slices' latency and
        then repairs hold on estimates of wires that it routes afterwards.

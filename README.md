@@ -104,11 +104,14 @@ Open:
   capacity, 1,211 of them at the mouth of the row channel, where the column-0
   buses detour through the west band. Detailed routing closes with no
   violation and sign-off's routing check passes (run 014, R22).
-- Hold buffers remain on scan hops across clock branches (1,324 a slice,
-  4,246 at the top) and after the top's ECO branch moves; both causes are
-  found and not removed (run 013, R20 and R21). The top's own hold buffers
-  rose from 7,760 to 10,778 in the release layout, and why its global-route
-  repair now takes so many more on its input ports was not traced.
+- Hold buffers remain after the top's ECO branch moves (run 013, R21). The
+  chains are now stitched again by clock branch after the tree, which took
+  the scan-hop buffers from 1,324 to 127 a slice and from 4,246 to 110 at
+  the top (run 017, R20). Those layouts were not signed off, and the top's
+  misses setup at SS by 0.77 ps on an AHB input path. The top's own hold
+  buffers rose from 7,760 to 10,778 in the release layout, and why its
+  global-route repair now takes so many more on its input ports was not
+  traced.
 - Survivors of sign-off's mutation check in run 016: two lost resets at the
   top and an early clock gate in the slice (a snoop arbitration order
   survived an earlier draw). Each is argued in [tb/README.rst](tb/README.rst);
