@@ -87,7 +87,41 @@ set south_row_top [tcl::mathfunc::max {*}[dict get $row_edges south]]
 set north_row_bottom [tcl::mathfunc::min {*}[dict get $row_edges north]]
 set north_row_top [tcl::mathfunc::max {*}[dict get $row_edges north]]
 set channel_y [expr {($south_row_top + $north_row_bottom) / 2}]
-set north_y [expr {($north_row_top + [microns [$core yMax]]) / 2}]
+
+# The north trunk runs between two of the band's M6 straps, in the gap
+# nearest two thirds of the way up from the column strips, where the RX and
+# TX buses leave the most of M6 free. In the middle of the band it stood on
+# a strap, so global routing took it onto M4 beside full M6 rows, and timed
+# the north registers' clock 130 ps late at FF.
+set strip_top [expr {$north_row_top + [dict get $column_strip north]}]
+set aim [expr {$strip_top + 2.0 * ([microns [$core yMax]] - $strip_top) / 3}]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $clock_wire_layer} continue
+      set low [microns [$box yMin]]
+      set high [microns [$box yMax]]
+      if {$high > $north_row_top && $low < [microns [$core yMax]] && [microns [$box xMax]] - [microns [$box xMin]] > 100} {
+        lappend straps [list $low $high]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 -unique $straps]
+set north_y ""
+foreach below [lrange $straps 0 end-1] above [lrange $straps 1 end] {
+  set centre [expr {([lindex $below 1] + [lindex $above 0]) / 2}]
+  if {[lindex $above 0] - [lindex $below 1] > 2.0 && ($north_y eq "" || abs($centre - $aim) < abs($north_y - $aim))} {
+    set north_y $centre
+  }
+}
+if {$north_y eq ""} {
+  error "clock_tree: no gap between $clock_wire_layer straps in the north band"
+}
+set north_y [expr {round($north_y / $row_height) * $row_height}]
+puts [format "clock_tree: north trunk at y %.3f um" $north_y]
 set columns_llx [tcl::mathfunc::min {*}[lmap {name place} $pins { microns [[[$block findInst $name] getBBox] xMin] }]]
 set columns_urx [tcl::mathfunc::max {*}[lmap {name place} $pins { microns [[[$block findInst $name] getBBox] xMax] }]]
 set east_x [expr {($columns_urx + $core_urx) / 2}]
