@@ -317,3 +317,99 @@ proc split_nets_by_band {fanout_limit buffer} {
   }
   puts "bands: [expr {[llength $nets] / 2}] nets of more than $fanout_limit loads split by band, $added buffers"
 }
+
+# A net between a slice pin and a band that crosses the other slice of its
+# column is 130 um or more, beyond what the slice's output inverter or a
+# band gate can drive, and repair would buffer it where its straight line
+# lies: over the slice. The repair buffers then stood in the nearest free
+# rows, which beside column 0 are those of the west band, and the column's
+# buses ran through the mouth of the row channel to reach them. Each such
+# net gets a buffer at the end that drives it: beside the slice pin for the
+# slice's outputs, and at the far edge of the crossed slice for its inputs.
+# The wire across the slice is kept from further buffering, since repair
+# would otherwise split it over the slice again.
+proc buffer_slice_crossings {buffer halo_y reach_x} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($halo_y * $dbu)}]
+  set reach [expr {round($reach_x * $dbu)}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set slices $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set added 0
+  dict for {slice own} $slices {
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set others {}
+      set blocks 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} { incr blocks; continue }
+        lappend others $other
+      }
+      if {$blocks != 1 || ![llength $others]} continue
+      lassign [$iterm getAvgXY] found px py
+      if {!$found} continue
+
+      # The other slice of the column that the net crosses, and the side it
+      # is left from. Every far end must lie across it and within the
+      # column: a net that also runs along a band is left to repair.
+      set driving [$iterm isOutputSignal]
+      set crossed ""
+      set straight 1
+      foreach other $others {
+        if {!$driving && ![$other isOutputSignal]} continue
+        set box [[$other getInst] getBBox]
+        set tx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+        set across ""
+        dict for {inst box} $slices {
+          if {$inst eq $slice} continue
+          lassign $box llx lly urx ury
+          if {$px >= $llx && $px <= $urx && $tx >= $llx - $reach && $tx <= $urx + $reach \
+              && min($py, $ty) < $lly && max($py, $ty) > $ury} {
+            set across [list $lly $ury [expr {$ty > $ury}]]
+          }
+        }
+        if {$across eq "" || ($crossed ne "" && $across ne $crossed)} {
+          set straight 0
+          break
+        }
+        set crossed $across
+      }
+      if {!$straight || $crossed eq ""} continue
+
+      set name crossing_buffer_$added
+      set inst [odb::dbInst_create $block $master $name]
+      set local [odb::dbNet_create $block ${name}_net]
+      lassign $own llx lly urx ury
+      if {$driving} {
+        $iterm disconnect
+        $iterm connect $local
+        [$inst findITerm A] connect $local
+        [$inst findITerm Y] connect $net
+        set y [expr {$py <= ($lly + $ury) / 2 ? $lly - $halo - $height : $ury + $halo}]
+      } else {
+        $iterm disconnect
+        $iterm connect $local
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $local
+        lassign $crossed lly ury above
+        set y [expr {$above ? $ury + $halo : $lly - $halo - $height}]
+      }
+      $inst setLocation [expr {$px - $width / 2}] $y
+      $inst setPlacementStatus PLACED
+      [expr {$driving ? $net : $local}] setDoNotTouch 1
+      incr added
+    }
+  }
+  puts "bands: $added nets across a slice buffered at their driving end"
+}

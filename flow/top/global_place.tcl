@@ -26,6 +26,7 @@ place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal \
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density \
   -random_seed $place_seed
 
+buffer_slice_crossings $split_buffer [lindex $slice_row_halo 1] $column_channel
 estimate_parasitics -placement
 repair_design
 join_bands_by_place
