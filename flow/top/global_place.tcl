@@ -20,10 +20,13 @@ split_nets_by_band $band_fanout_limit $split_buffer
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
 # The floorplan placed the pins against a trial placement; they are placed
-# again against this one, in their groups, and the cells follow them.
+# again against this one, in their groups, and the cells follow them. This
+# pass also makes room where a global route overflows, since the bands'
+# logic filled up to 60% of the rows near the ports and global routing
+# overflowed there.
 place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal \
   -corner_avoidance $core_margin -min_distance $pin_spacing -min_distance_in_tracks
-global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density \
   -random_seed $place_seed
 
 buffer_slice_crossings $split_buffer [lindex $slice_row_halo 1] $column_channel

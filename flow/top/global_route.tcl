@@ -28,9 +28,12 @@ repair_antennas -jumper_only
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
+
+# The repair resized and moved thousands of cells, and an incremental update
+# of their routes left six times the first route's overflow. Every net is
+# routed again instead.
+global_route -congestion_report_file $reports/8_congestion_repaired.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -94,11 +94,13 @@ set pin_edges {
 }
 # The return lines of the west and east columns meet at the cl_rdat ports,
 # so those stand over the middle column channel, and each half of the south
-# band carries the lines of two columns. The scan outputs stand beside the
+# band carries the lines of two columns. The ports spread over 96 um, since
+# at 64 um the band overflowed where the lines turned in at the ends of the
+# row of ports. The scan outputs stand beside the
 # north row, away from the mouth of the row channel, which already carries
 # the south row's register and credit wires into the west band.
 set pin_regions {
-  cl_rdat_* bottom:248-312
+  cl_rdat_* bottom:232-328
   scan_out* left:200-260
 }
 
