@@ -123,6 +123,7 @@ slice_stage_corners.final := SS TT FF
 # stitch by place.
 slice_stage_extra.7_clock_tree := flow/scan_order.tcl $(SLICE)/5_scan_stitch.chains
 $(SLICE)/7_clock_tree.odb: export FLOW_SCAN_CHAINS := $(SLICE)/5_scan_stitch.chains
+$(SLICE)/5_scan_stitch.chains: $(SLICE)/5_scan_stitch.odb ;
 
 define slice_stage
 $(SLICE)/$(1).stamp: FORCE $(slice_stage_input.$(1)) $(SLICE_LAYOUT_INPUTS) $(slice_stage_extra.$(1))

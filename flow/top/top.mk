@@ -75,6 +75,7 @@ $(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 11_fi
 top_stage_corners.final := SS TT FF
 top_stage_extra.7_clock_tree := $(TOP)/slice_latency.txt flow/scan_order.tcl $(TOP)/5_scan_stitch.chains
 $(TOP)/7_clock_tree.odb: export FLOW_SCAN_CHAINS := $(TOP)/5_scan_stitch.chains
+$(TOP)/5_scan_stitch.chains: $(TOP)/5_scan_stitch.odb ;
 
 # The ECO and the final stage time the routed top on its parasitics as
 # sign-off extracts them, those of the routed and of the filled stage. A
