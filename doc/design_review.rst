@@ -258,8 +258,9 @@ Closure findings
 ----------------
 
 Counting the layouts of run 012 by cause, and the top's global route by
-place, gave four more findings. They touch the plan's budgets and
-floorplan, not its function.
+place, gave four more findings, and the top's clock at global route a
+fifth. They touch the plan's budgets, floorplan and clock tree, not its
+function.
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +293,24 @@ floorplan, not its function.
      - low
      - Each chain is stitched again after the tree, before hold repair, by
        leaf net and clock branch. The scan-hop buffers fell to 127 in a
-       slice and 110 at the top (run 017, layouts only, not signed off).
-     - Hold-buffer count (runs 013 and 017). Scan shift through every chain
-       passes on the restitched layouts.
+       slice and 116 at the top in the release 1.1 layouts (runs 017 to
+       019).
+     - Hold-buffer count (runs 013, 017 and 018). Scan shift through every
+       chain passes on the restitched layouts (run 019).
    * - R21
      - The top's ECO moves clock branches toward the slices' latency and
        then repairs hold on estimates of wires that it routes afterwards.
        Its two rounds added 4,699 hold buffers, of which the flat check
        shows about 3,600 to be spare.
      - low
-     - Open. A repair on the extracted parasitics of the routed result,
-       with spare buffers taken out, would remove them.
-     - Hold-buffer count (run 013).
+     - Open. In run 018 the moves were nearly all idle, and the two rounds
+       still added 4,724 hold buffers, most of them between slice outputs
+       and the return merge's gated branches in the south band, which are
+       clocked up to 75 ps after the slices' registers at FF, and before
+       output ports. The flat check shows 4,319 of them to be spare. A
+       repair on the extracted parasitics of the routed result, with spare
+       buffers taken out, would remove most of them.
+     - Hold-buffer count (runs 013 and 018).
    * - R22
      - The top's global route left 1,490 tracks over its adjusted capacity
        in run 012, all but 18 of them horizontal. Most (1,076) sit at the
@@ -315,11 +322,26 @@ floorplan, not its function.
      - medium
      - ``cl_rdat`` ports over the middle column channel, scan outputs beside
        the north row, ports four tracks apart, and a sixth of M4 and M5 kept
-       in global routing instead of a quarter. The bands' overflow fell from
-       413 to 156 tracks. Open at the mouth of the row channel: the column-0
-       line stages and queues can stand under the middle of their column,
-       or the west band can keep its vertical layers beside slices 0 and 4
-       for its own cells.
-     - Top routing (run 014): detailed routing closes with no violation and
-       sign-off's routing check passes; global routing still overflows at
-       the mouth of the row channel.
+       in global routing instead of a quarter took the bands' overflow from
+       413 to 156 tracks (run 014). The mouth's cause was repair buffers on
+       nets that cross a slice, put in the west band as the nearest free
+       rows: such nets now get a buffer at their driving end, and their wire
+       over the slice stays whole. The ``cl_rdat`` ports spread over 96 um,
+       the second placement pass is routability-driven, and the repaired
+       layout is routed again in full.
+     - Top routing (runs 014 and 018): the first global route leaves 1 track
+       over the adjusted capacity instead of 1,367, and the route after the
+       repair 12, all with free tracks. Detailed routing closes with no
+       violation.
+   * - R23
+     - The north clock trunk ran in the middle of the north band, on the row
+       of one of its M6 straps, so global routing took it onto M4 beside
+       full M6 rows. On those routes the north registers' clock came 130 ps
+       late at FF, and the repair after global routing added 3,934 hold
+       buffers that the routed clock did not need, most of the release's
+       input-port hold buffers at the top.
+     - low
+     - The trunk runs in the gap between two M6 straps two thirds of the way
+       up the band's free part, and global routing keeps it on M6.
+     - Top routing (run 018): 8 hold buffers from that repair on the same
+       placement, 206 on the final one.

@@ -1,13 +1,13 @@
-Top global route without overflow, and a north trunk on M6
-===========================================================
+Top global route fixed at its causes, and a north trunk on M6
+=============================================================
 
 The release layout's first global route left 1,367 tracks over the adjusted
 capacity, 1,211 of them at the mouth of the row channel (run 014), and the
 repair after global routing put 3,934 hold buffers into the top, most of
 them on its own input ports, which run 013 had left untraced. Both came
-from the layout, not from the design. This run fixes the two causes and the
-south band's smaller overflow, and builds both levels again on top of the
-scan order of run 017.
+from the layout, not from the design. This run removes the two causes,
+brings the south band's smaller overflow down to a few tracks, and builds
+both levels again on top of the scan order of run 017.
 
 Mouth of the row channel
 ------------------------
@@ -42,13 +42,15 @@ The north trunk at global route
 -------------------------------
 
 With the mouth clear, the repair after global routing still found hold
-violations of up to 113 ps at the top's registers and inserted 1,930 hold
-buffers before reaching its buffer limit. The paths were real only on the
-global route's estimates. On the release layout, a register in the north
-band was clocked at 339.6 ps at FF on placement estimates, at 472.0 ps on
-global-route estimates, and the routed and extracted clock of the release
-agreed with the first (315 to 351 ps over all the top's registers). The
-trunk's own buffers made the difference::
+violations of up to 87 ps at the top's registers and inserted 2,090 hold
+buffers, its last pass stopping at the buffer limit. The paths were real
+only on the global route's estimates. On that layout a register in the
+north band was clocked at 339.6 ps at FF on placement estimates and at
+472.0 ps on global-route estimates. The release's routed and extracted
+clock agreed with the first kind (315 to 351 ps over all the top's
+registers at FF), and its repair at global route had timed a north
+register at 422.9 ps in the same way. The trunk's own buffers made the
+difference::
 
     placement estimate        global-route estimate
     north_trunk_2   41.9 ps   79.5 ps
@@ -202,10 +204,25 @@ ports, 116 on scan hops and 25 others. The clock tree stage added 1,823 of
 them, the repair at global route 206 and the two ECO rounds 4,724. The
 slice's 894 are those of run 017 (688 on input ports, 127 on scan hops).
 
+On the flat hierarchy, with sign-off's netlists and parasitics of both
+levels (``make hold-buffers``, FF in shift mode, the worst of the eight
+slice copies, keeping 5 ps of hold slack), 872 of the slice's 894 buffers
+and 5,248 of the top's 6,753 could go. Of the ECO rounds' 4,724, 4,319 could
+go: 3,151 after slice outputs, 966 before output ports, 106 on input ports,
+76 on scan hops and 20 others. The slice's spare ones are mostly on its
+input ports (688), whose uniform budget of +25 ps is still harsher than most
+pins see (R19). This is an estimate, since a buffer taken out also changes
+its driver's load.
+
 The drop is the same as the release's, because the slices' current, drawn
 at one point each, decides it. The top's own cells see at most 0.69% on VDD.
 
+.. image:: ../doc/images/drop_016.png
+
 .. image:: ../doc/images/drop_018.png
+
+The drop maps (the release above, this run below; sign-off's VDD voltages,
+slices outlined, blue 0 and red 2%) differ only in the top's own cells.
 
 What was not checked here
 -------------------------

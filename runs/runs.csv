@@ -64,5 +64,8 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 016,afa9130,rnf_slice,final,125.2,0,9.4,,0,5954,33762
 016,afa9130,sawatch_rnf,global_route,-129.0,-263.0,,1367,,,
 016,afa9130,sawatch_rnf,final,8.9,0,5.5,,0,12123,68324
-017,2b99c70,rnf_slice,final,78.2,0,10.6,,0,,32929
-017,2b99c70,sawatch_rnf,final,-0.8,-0.8,13.6,,0,,65903
+017,c7f9633,rnf_slice,final,78.2,0,10.6,,0,,32929
+017,c7f9633,sawatch_rnf,final,-0.8,-0.8,13.6,,0,,65903
+018,9bf6ffa,sawatch_rnf,global_route,0,0,-1.0,1,,,
+018,9bf6ffa,rnf_slice,final,89.7,0,11.4,,0,5871,32921
+018,9bf6ffa,sawatch_rnf,final,28.9,0,13.4,,0,11451,62783
