@@ -277,4 +277,7 @@ These figures were measured on the sign-off netlists and parasitics of both
 levels of run 012 with the project's flat timing. A change of the top's
 floorplan or clock balance must measure them again. The release layouts (run
 016) moved the top's ports and were not measured pin by pin, but the flat
-hold check passes on them at +5.5 ps at FF.
+hold check passes on them at +5.5 ps at FF. Release 1.1 (run 019) moved the
+north clock trunk and buffers the top's nets that cross a slice at their
+driving end. Its budgets were not measured again pin by pin either, and the
+flat hold check passes on it at +6.1 ps at FF.

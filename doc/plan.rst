@@ -47,8 +47,8 @@ The synthesized counts are those of the netlists that the layouts are built
 from, the flat slice and the top with its staging queues and line stages kept
 as modules. The RTL of both levels is unchanged since the layouts of run 012
 (commit 36c7fbc for the slice, 8699f81 for the top). The placed counts are
-taken by ``scripts/cell_counts.tcl`` from the sign-off databases of run 016,
-the release run at commit afa9130.
+taken by ``scripts/cell_counts.tcl`` from the final databases of run 018,
+which the clean run 019 rebuilt unchanged.
 
 .. list-table:: Cell counts by level
    :header-rows: 1
@@ -68,56 +68,56 @@ the release run at commit afa9130.
      - 29,167
      - 1,672
      - 248
-     - 1,747
-     - 2,600
-     - 35,434
+     - 894
+     - 2,612
+     - 34,593
    * - ``rnf_slice``, eight
      - 208,000
      - 229,704
      - 233,336
      - 13,376
      - 1,984
-     - 13,976
-     - 20,800
-     - 283,472
+     - 7,152
+     - 20,896
+     - 276,744
    * - ``sawatch_rnf``
      - 16,000
      - 37,995
-     - 38,023
+     - 37,936
      - 4,767
-     - 1,787
-     - 10,778
-     - 17,736
-     - 73,091
+     - 1,782
+     - 6,753
+     - 16,312
+     - 67,550
    * - engine
      - 224,000
      - 267,699
-     - 271,359
+     - 271,272
      - 18,143
-     - 3,771
-     - 24,754
-     - 38,536
-     - 356,563
+     - 3,766
+     - 13,905
+     - 37,208
+     - 344,294
 
 No count includes the register files (8 a slice) or, at the top, the slices.
-Fill cells are left out (198,791 in a slice and 921,814 at the top). The clock
+Fill cells are left out (201,569 in a slice and 946,035 at the top). The clock
 tree is every buffer and inverter that drives a clock net, with the clock
-gates that the tree builder cloned (192 at the top). Hold buffers are the
+gates that the tree builder cloned (185 at the top). Hold buffers are the
 buffers named by hold repair, and other buffers are the rest that layout added
 (rebuffering, slew and capacitance repair, port buffers). Placed logic holds
-the tie cells that layout adds for each constant pin (498 in a slice, 40 at
-the top). Sign-off counts 33,762 placed cells in the slice, which is our
+the tie cells that layout adds for each constant pin (498 in a slice, 42 at
+the top). Sign-off counts 32,921 placed cells in the slice, which is our
 figure without the taps.
 
 The engine synthesizes to 20% more cells than the specification estimated
-and places to 59% more. The slice is 10% over its estimate. The top is 2.4
+and places to 54% more. The slice is 10% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
 hold 30,268 of its cells (see the split below), and the remaining 7,744 are
-about half of the 16,000 estimated for the whole top. Layout adds 23% to the
-slice and 92% to the top. At the top most of that is buffering of the
-long band buses (6,907 slew repair and 9,261 rebuffer cells) and hold repair,
-about a third of whose 10,778 buffers came with the first ECO round's clock
-branch moves.
+about half of the 16,000 estimated for the whole top. Layout adds 20% to the
+slice and 78% to the top. At the top most of that is buffering of the
+long band buses (3,567 slew repair, 9,310 rebuffer and 1,834 crossing
+buffers) and hold repair, 4,724 of whose 6,753 buffers came with the two ECO
+rounds.
 
 The split by unit comes from a synthesis of the same RTL with the same
 libraries, constraints and options that keeps every unit as a module of its
