@@ -6,18 +6,18 @@ cluster and its mesh stop. It is a hard block with the cluster interface on
 the south edge, the CHI port on the north edge, and AHB-Lite, reset and scan
 on the west edge. Everything runs on ``clk``. The ports and registers are in
 the specification (Sawatch-RNF interface), and this note covers what the chip
-around the engine must provide. Layout figures come from run 016, the release
-run at commit afa9130 for both levels, and so do the power and drop
+around the engine must provide. Layout figures come from run 019, the run of
+release 1.1 at commit 035a7d9 for both levels, and so do the power and drop
 figures.
 
 Outline and pins
 ----------------
 
 The die is 547.776 x 299.16 um, with the core 2.16 um inside it on every side
-(run 016). The origin is the south-west corner. Signal pins are on M4 along
+(run 019). The origin is the south-west corner. Signal pins are on M4 along
 the west edge and on M5 along the north and south edges.
 
-.. list-table:: Pins by edge, run 016
+.. list-table:: Pins by edge, run 019
    :header-rows: 1
 
    * - edge
@@ -29,12 +29,12 @@ the west edge and on M5 along the north and south edges.
      - ``cl_*``
      - 534
      - M5
-     - x from 44.6 to 308.6
+     - x from 199.9 to 407.5
    * - north
      - ``chi_*``
      - 650
      - M5
-     - x from 269.2 to 493.9
+     - x from 190.9 to 418.6
    * - north
      - ``clk``
      - 1
@@ -44,17 +44,17 @@ the west edge and on M5 along the north and south edges.
      - ``ahb_*``
      - 86
      - M4
-     - y from 271.2 to 287.5
+     - y from 263.7 to 280.0
    * - west
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 73
      - M4
-     - y from 157.9 to 270.6
+     - y from 152.7 to 263.5
    * - west
      - ``rst_n``
      - 1
      - M4
-     - y = 11.388
+     - y = 11.772
 
 The engine routes its signals on M1 to M7 and covers the whole die with its
 M7 to M9 supply mesh. The supply pins are the M9 straps, 2 um wide and running
@@ -75,7 +75,7 @@ both levels, midway between the early and late arrival. Sign-off gives the
 mean arrival at the top's port registers, against which every port budget is
 taken.
 
-.. list-table:: Clock arrival behind the ``clk`` pin, run 016 (ps)
+.. list-table:: Clock arrival behind the ``clk`` pin, run 019 (ps)
    :header-rows: 1
 
    * - corner
@@ -85,30 +85,30 @@ taken.
      - skew
      - mean at the port registers
    * - SS
-     - 486.4 to 537.6
-     - 486.3 to 532.1
-     - 537.6
-     - 51.3
-     - 511.4
+     - 465.3 to 525.9
+     - 462.9 to 512.4
+     - 525.9
+     - 63.0
+     - 494.7
    * - TT
      -
      -
      -
      -
-     - 398.1
+     - 385.1
    * - FF
-     - 315.2 to 351.1
-     - 313.7 to 346.7
-     - 351.1
-     - 37.4
-     - 333.5
+     - 291.1 to 347.3
+     - 292.1 to 335.7
+     - 347.3
+     - 56.2
+     - 322.7
 
-The latest flop is 57 ps inside the 595 ps cap at SS. The chip's clock tree
+The latest flop is 69 ps inside the 595 ps cap at SS. The chip's clock tree
 must deliver ``clk`` to the engine's pin ahead of the interface flops of the
 mesh stop and the cluster by the mean arrival of the table, corner by corner,
 because the port budgets below assume that those flops and the engine's port
-registers see the same edge. The port registers lie within 18.7 ps of that
-mean at SS (run 016), inside the 55.6 ps window.
+registers see the same edge. The port registers lie within 28.1 ps of that
+mean at SS (run 019), inside the 55.6 ps window.
 
 Reset
 -----
@@ -148,7 +148,7 @@ The engine has full scan on 36 chains, ``scan_in[35:0]`` to
 4\ *s* + 3 run through slice *s* (``u_slice``\ *s*), and chains 32 to 35
 through the top's own flops.
 
-.. list-table:: Scan chains, run 016
+.. list-table:: Scan chains, run 019
    :header-rows: 1
 
    * - chains
@@ -171,7 +171,7 @@ The lengths are those that the flow stitched (``7_clock_tree.chains`` of
 both levels, the order after the clock tree). The project's scan shift check shifted a pattern through the
 four chains of the slice alone and the 36 chains of the engine, 40 in all,
 with ``rst_n`` held high. Every bit came out after exactly as many cycles as
-its chain has flops (run 016). A full load takes 4,496 shift cycles, about
+its chain has flops (run 019). A full load takes 4,496 shift cycles, about
 45 us. The scan flops have only an inverting output, so a bit is inverted once
 at every flop, and a chain with an odd number of flops returns its input
 inverted. The two flops of the reset synchronizer are not in any chain, and
@@ -192,10 +192,10 @@ strap of the pad's net under each pad, 980 a rail, and sign-off reads them from
 ``signoff/sawatch_rnf.power.toml``.
 
 The drops were computed with the power of the sustained workload at TT,
-63.1 mW for each slice and 525 mW for the engine, about 750 mA from 0.7 V
-or 8.2 mA a bump on average (run 016).
+63.1 mW for each slice and 522 mW for the engine, about 750 mA from 0.7 V
+or 8.2 mA a bump on average (run 019).
 
-.. list-table:: Static drop, run 016
+.. list-table:: Static drop, run 019
    :header-rows: 1
 
    * - rail
@@ -209,10 +209,10 @@ or 8.2 mA a bump on average (run 016).
      - 2.46%
      - 0.54% (3.8 mV)
    * - VSS
-     - 1.39% (9.8 mV at ``u_slice2``)
-     - 0.87% (6.1 mV at ``u_trk_b0_hi``)
-     - 2.26%
-     - 0.74% (5.2 mV)
+     - 1.40% (9.8 mV at ``u_slice2``)
+     - 0.87% (6.1 mV at ``u_trk_b1_hi``)
+     - 2.27%
+     - 0.73% (5.1 mV)
 
 The sum adds the two worst points, which lie in different places, so it is an
 upper bound on the engine's share. The rest of the 3% is left to the chip for
@@ -329,7 +329,7 @@ register-file libraries.
 What the chip must not change
 -----------------------------
 
-The views and the layout figures in this note are of run 016. The chip may
+The views and the layout figures in this note are of run 019. The chip may
 place the engine and connect to it, but must leave the following as they are,
 or build and sign off both levels again:
 

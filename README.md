@@ -13,20 +13,21 @@ slice `rnf_slice` (64 entries and eight register-file macros each).
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
-**Release 1.0 passes sign-off at both levels.** It is commit afa9130, tagged
-`v1.0`. One `make signoff` from a clean checkout of that commit, with an empty
+**Release 1.1 passes sign-off at both levels.** It is commit 035a7d9, tagged
+`v1.1`. One `make signoff` from a clean checkout of that commit, with an empty
 build folder, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS
 for the slice and for the top, with every one of the project's own checks
-passing (run 016, 1 h 55 min on this machine). Later commits change only
-documents, records and one label in the hand-off summary (the current per
-feed point, which it had called per bump). What stays open is listed below:
-separate data and response (not taken by the engine), the top's global-route
-overflow at the mouth of the row channel, and two causes of hold buffers that
-were found but not removed.
+passing (run 019, 2 h 5 min on this machine). Against release 1.0 (commit
+afa9130, run 016) it restitches the scan chains by clock branch after the
+tree (run 017), buffers the nets that cross a slice at their driving end,
+moves the north clock trunk off an M6 strap and makes the top's placement
+routability-driven (run 018). The top's first global route now leaves 1
+track over its adjusted capacity instead of 1,367, and the engine holds
+13,905 hold buffers instead of 24,754. What stays open is listed below.
 
 ## Targets and results
 
-Figures come from run 016, the release run at afa9130, unless the last column
+Figures come from run 019, the release run at 035a7d9, unless the last column
 names another (runs table in [runs/runs.csv](runs/runs.csv), records in
 `runs/`, sign-off figures in [runs/signoff.csv](runs/signoff.csv)). Figures
 that rest on the register files are estimates, because those macros have a
@@ -40,21 +41,22 @@ typical timing view only. RTL freeze: commit 948c3cd (first frozen at
 | half reads, half writes, one request a cycle | at least 990 requests/kcycle | | 1,000 | bench, `test=mixed` |
 | random-address read stream | reported (known limit) | | 801 beats/kcycle | bench, `test=random` |
 | snoop against pending requests | one cycle | one-cycle decision over 64 entries | | `rnf_snoop`, `test=snoop` |
-| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +125.2 ps | +8.9 ps (flat over both levels +3.0 ps) | sign-off; own flat timing |
-| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +9.4 ps (FF) | +5.5 ps (FF; flat +5.5 ps) | sign-off; own flat timing |
-| shift mode (100 MHz), hold | slack at least 0 | +12.6 ps (SS), +9.4 ps (FF) | +31.7 ps (SS), +5.5 ps (FF) | sign-off |
-| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 537.6 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
-| skew over all flops of the hierarchy | at most 100 ps | 27.5 ps inside the slice | 51.3 ps over all 90,887 flops, flat (SS; 37.4 ps at FF) | sign-off; own clock-tree check |
-| registers on port paths | within 55.6 ps of the mean arrival | 14.6 ps | 18.7 ps (functional mode, SS) | sign-off clocks |
-| utilization of the partition (routed) | 54% | 54.02% | | sign-off |
+| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +89.7 ps | +28.9 ps (flat over both levels +36.6 ps) | sign-off; own flat timing |
+| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +11.4 ps (FF) | +13.4 ps (FF; flat +6.1 ps) | sign-off; own flat timing |
+| shift mode (100 MHz), hold | slack at least 0 | +22.3 ps (SS), +11.4 ps (FF) | +15.3 ps (SS), +13.4 ps (FF) | sign-off |
+| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 525.9 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
+| skew over all flops of the hierarchy | at most 100 ps | 27.2 ps inside the slice | 63.0 ps over all 90,887 flops, flat (SS; 56.2 ps at FF) | sign-off; own clock-tree check |
+| registers on port paths | within 55.6 ps of the mean arrival | 14.4 ps | 28.1 ps (functional mode, SS) | sign-off clocks |
+| utilization of the partition (routed) | 54% | 53.42% | | sign-off |
 | outline | at most 14,600 um2 slice, 165,500 um2 top | 14,465.7 um2 | 163,872.7 um2 (547.78 x 299.16 um) | sign-off goals |
 | channels between slices | at most 12 um | | 5.40 um (columns), 11.88 um (rows) | own layout-targets check |
-| SLVT share of instances | at most 25% | 0% | 0% (of 334,396 cells in the engine) | own layout-targets check |
+| SLVT share of instances | at most 25% | 0% | 0% (of 322,125 cells in the engine) | own layout-targets check |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing |
-| static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.57% VDD, 1.39% VSS (engine 525 mW) | sign-off |
+| static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.57% VDD, 1.40% VSS (engine 522 mW) | sign-off |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
+| global route of the top, tracks over the adjusted capacity | none (closure goal) | | 1 at the first route, 12 after the repair (1,367 and 1,195 in release 1.0) | flow logs, run 018 |
 | cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 28,713 | 37,995 (queues and line stages kept) | sign-off size; the plan, Sizes |
-| cells (placed, without fill) | | 35,434 (1,747 hold buffers) | 73,091 (10,778 hold buffers) | `make cell-counts` |
+| cells (placed, without fill) | | 34,593 (894 hold buffers) | 67,550 (6,753 hold buffers) | `make cell-counts` |
 | mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage |
 
@@ -63,7 +65,7 @@ typical timing view only. RTL freeze: commit 948c3cd (first frozen at
 Closed:
 
 - The specification (doc/interface.rst), the plan with its size breakdown
-  by unit, the slice ports with their budgets, the design review (R1 to R22),
+  by unit, the slice ports with their budgets, the design review (R1 to R23),
   the integration notes and the tracker rebank note are written. The two
   protocol models pass (`make model`), each broken variant that shows a rule
   to be needed fails as it must, and the five counterexamples of the first
@@ -80,15 +82,23 @@ Closed:
 - Both levels are routed with no violation, filled and merged to GDS, and
   their sign-off runs in the release run end in SIGNOFF PASS.
 - The project's own checks (`make own-checks`) pass on the release layouts:
-  flat setup +3.0 ps and hold +5.5 ps across the hierarchy, insertion at
-  most 537.6 ps and skew 51.3 ps over all 90,887 flops, the layout targets,
+  flat setup +36.6 ps and hold +6.1 ps across the hierarchy, insertion at
+  most 525.9 ps and skew 63.0 ps over all 90,887 flops, the layout targets,
   scan shift through all 36 chains of the top and the slice's four, and the
   four-state reset simulation.
 - The slice's hold budgets follow what the top presents (run 013), which
-  took its hold buffers from 2,645 to 1,747.
-- `make signoff` was run twice from a clean checkout: at 9fc533a (run 015),
-  where it reproduced run 012's recorded figures exactly, and at the release
-  commit (run 016).
+  took its hold buffers from 2,645 to 1,747. The chains are stitched again
+  by clock branch after the tree (run 017), which took the scan-hop hold
+  buffers from 1,324 to 127 a slice and from 4,246 to 116 at the top. The
+  north clock trunk no longer stands on an M6 strap, so the repair after
+  global routing no longer pads the top's input ports for a clock that
+  global routing timed 130 ps late (run 018, R23). The engine holds 13,905
+  hold buffers (8 x 894 + 6,753) instead of 24,754.
+- The nets that cross a slice are buffered at their driving end, which
+  cleared the mouth of the row channel (run 018, R22).
+- `make signoff` was run three times from a clean checkout: at 9fc533a (run
+  015), where it reproduced run 012's recorded figures exactly, at release
+  1.0 (run 016) and at release 1.1 (run 019).
 - `make handoff` writes the views for chip integration from the layouts that
   passed sign-off, and every stage, view and merge is rebuilt by the content
   of its inputs.
@@ -100,38 +110,34 @@ Open:
   the home nodes must answer this engine's reads with CompData (second
   review, R17). The bench run that checks it fails and is listed in
   [signoff/pending](signoff/pending).
-- Global routing of the top overflows by 1,367 tracks over its adjusted
-  capacity, 1,211 of them at the mouth of the row channel, where the column-0
-  buses detour through the west band. Detailed routing closes with no
-  violation and sign-off's routing check passes (run 014, R22).
-- Hold buffers remain after the top's ECO branch moves (run 013, R21). The
-  chains are now stitched again by clock branch after the tree, which took
-  the scan-hop buffers from 1,324 to 127 a slice and from 4,246 to 110 at
-  the top (run 017, R20). Those layouts were not signed off, and the top's
-  misses setup at SS by 0.77 ps on an AHB input path. The top's own hold
-  buffers rose from 7,760 to 10,778 in the release layout, and why its
-  global-route repair now takes so many more on its input ports was not
-  traced.
-- Survivors of sign-off's mutation check in run 016: two lost resets at the
+- Global routing of the top leaves 1 track over its adjusted capacity at
+  the first route and 12 at the route after the repair, against 1,367 and
+  1,195 in release 1.0. Every such gcell edge still has free tracks, and
+  detailed routing closes with no violation, but the count is not zero
+  (run 018, R22).
+- The top's two ECO rounds add 4,724 hold buffers, most between slice
+  outputs and the return merge's gated branches and before output ports,
+  on estimates of wires they route afterwards (R21).
+- Survivors of sign-off's mutation check in run 019: two lost resets at the
   top and an early clock gate in the slice (a snoop arbitration order
   survived an earlier draw). Each is argued in [tb/README.rst](tb/README.rst);
   none is proved equivalent.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
-- The bench's twelve runs take about 46 s, over sign-off's 40 s advisory
+- The bench's twelve runs take about 46 s (45.5 s in run 019), over sign-off's 40 s advisory
   (a note, not a failure).
 
 ## Building and testing
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (26 min at 38db420, after the release) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (31 min at 035a7d9, beside a sign-off run) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
 | `make slice` | the slice from RTL to GDS and its views for the top | about 3 min on 8 threads |
 | `make top` | both levels from RTL to GDS (the slice first) | about 20 min on 8 threads from an empty build |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 1 h 55 min (run 016) |
-| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | 2 min 43 s after `make signoff` |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 2 h 5 min (run 019; 1 h 55 min in run 016) |
+| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | 2 min 44 s after `make signoff` (run 019) |
 | `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 2 min |
 | `make cell-counts hold-buffers rebank-report` | placed cells by kind, hold buffers by cause, and the rebank note's macro counts and tracker paths, in `build/reports/` | a few minutes |
 
