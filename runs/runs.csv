@@ -69,3 +69,5 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 018,9bf6ffa,sawatch_rnf,global_route,0,0,-1.0,1,,,
 018,9bf6ffa,rnf_slice,final,89.7,0,11.4,,0,5871,32921
 018,9bf6ffa,sawatch_rnf,final,28.9,0,13.4,,0,11451,62783
+019,035a7d9,rnf_slice,final,89.7,0,11.4,,0,5871,32921
+019,035a7d9,sawatch_rnf,final,28.9,0,13.4,,0,11451,62783
