@@ -40,7 +40,10 @@ next. The bank is selected by ``read_entry_q[0]``, the registered entry bit.
 
 Every figure in this note comes from run 016, the release run at commit
 afa9130 for both levels (``make rebank-report`` on its build gives the macro
-counts and the tracker's paths).
+counts and the tracker's paths). Release 1.1 (run 019) changes neither the
+RTL nor the macros. The same report on its build gives the same macro counts
+and no withdrawn macro, and the tracker's read paths at SS keep 708.8 ps of
+slack or more, its read enable and address 104.3 ps or more.
 Figures that rest on the register files are estimates, because both macros
 have a typical timing view only. Sign-off times them with a 10% derate, so
 the macro's 218 ps from clock to read data is taken as 239.8 ps.
