@@ -18,6 +18,10 @@ TOP_LAYOUT_HOOK := tools/top_layout_hook.tcl
 # options of the layout tool itself for the slice's stages
 SLICE_LAYOUT_HOOK := tools/slice_layout_hook.tcl
 
+# options of the layout tool itself for the top's ECO rounds alone, so that
+# a change to them leaves the stages before the ECO as they are
+TOP_ECO_HOOK := tools/top_eco_hook.tcl
+
 # $(call synthesize,TOP,RTL,FOLDER,SDC,LIBS,MEMORY_LIST,BLACKBOXES)
 # Writes FOLDER/synth.v, the stages that guide the equivalence checker in
 # FOLDER/synth_stages and reports in FOLDER/reports. The RTL is copied to
