@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] clock.tcl]
 
 read_db $::env(FLOW_INPUT)
 tool_settings
+
+# the layout tool's own options for the hold repair
+set eco_hold_options {}
+source $::env(FLOW_ECO_HOOK)
+
 set ::clock_tree_built 1
 read_top_constraints
 source $platform/setRC.tcl
@@ -15,9 +20,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(FLOW_REPORTS)
 set stage [file tail $::env(FLOW_OUTPUT)]
+set last_eco_round 10_eco_3
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+
+source [file join [file dirname [info script]] port_hold.tcl]
+constrain_port_hold FF
 report_checks -path_delay max -group_path_count 10 > $reports/${stage}_setup_before.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/${stage}_hold_before.rpt
 report_worst_slack -max
@@ -45,27 +54,32 @@ global_route -start_incremental
 # The clock's branches are balanced again on sign-off's parasitics, since
 # routing moved some of them by up to 70 ps from the estimates that the
 # clock stage went by: each branch off by more than half the window is
-# delayed or hastened by whole delay buffers.
-set handle [open $::env(FLOW_SLICE_LATENCY)]
-set latency [read $handle]
-close $handle
-set corner [lindex $::env(FLOW_CORNERS) 0]
-set sinks [clock_sinks]
-set target [expr {[mean [lmap pin [dict get $sinks blocks] { clock_arrival $pin $corner }]] + [dict get $latency $corner]}]
+# delayed or hastened by whole delay buffers. The last round moves none,
+# so that its hold repair times every clock wire as extracted.
 set moved 0
-dict for {name branch} [clock_branches] {
-  lassign $branch head registers
-  set late [expr {$target - [mean [lmap pin $registers { clock_arrival $pin $corner }]]}]
-  if {abs($late) > $balance_window / 2.0} {
-    add_delay $head [expr {round($late / $clock_delay_step)}]
-    incr moved
+if {$stage ne $last_eco_round} {
+  set handle [open $::env(FLOW_SLICE_LATENCY)]
+  set latency [read $handle]
+  close $handle
+  set corner [lindex $::env(FLOW_CORNERS) 0]
+  set sinks [clock_sinks]
+  set target [expr {[mean [lmap pin [dict get $sinks blocks] { clock_arrival $pin $corner }]] + [dict get $latency $corner]}]
+  dict for {name branch} [clock_branches] {
+    lassign $branch head registers
+    set late [expr {$target - [mean [lmap pin $registers { clock_arrival $pin $corner }]]}]
+    if {abs($late) > $balance_window / 2.0} {
+      add_delay $head [expr {round($late / $clock_delay_step)}]
+      incr moved
+    }
   }
+  puts [format "eco: %d clock branches moved toward %.1f ps at %s" $moved $target $corner]
+} else {
+  puts "eco: no clock branch moved in the last round"
 }
-puts [format "eco: %d clock branches moved toward %.1f ps at %s" $moved $target $corner]
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 detailed_placement
 
 set after [net_pins]

@@ -23,6 +23,8 @@ file copy -force $::env(FLOW_SPEF) $output.spef
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $output.spef
 }
+source [file join [file dirname [info script]] port_hold.tcl]
+constrain_port_hold FF
 
 set reports $::env(FLOW_REPORTS)
 foreach corner $::env(FLOW_CORNERS) {

@@ -56,6 +56,7 @@ top_stage_script.8_global_route := flow/top/global_route.tcl
 top_stage_script.9_detail_route := flow/top/detail_route.tcl
 top_stage_script.10_eco := flow/top/eco.tcl
 top_stage_script.10_eco_2 := flow/top/eco.tcl
+top_stage_script.10_eco_3 := flow/top/eco.tcl
 top_stage_script.11_fill := flow/top/fill.tcl
 top_stage_script.final := flow/top/final.tcl
 top_stage_input.7_clock_tree := $(TOP)/6_detail_place.odb
@@ -63,15 +64,16 @@ top_stage_input.8_global_route := $(TOP)/7_clock_tree.odb
 top_stage_input.9_detail_route := $(TOP)/8_global_route.odb
 top_stage_input.10_eco := $(TOP)/9_detail_route.odb
 top_stage_input.10_eco_2 := $(TOP)/10_eco.odb
-top_stage_input.11_fill := $(TOP)/10_eco_2.odb
+top_stage_input.10_eco_3 := $(TOP)/10_eco_2.odb
+top_stage_input.11_fill := $(TOP)/10_eco_3.odb
 top_stage_input.final := $(TOP)/11_fill.odb
 
 # From the clock tree on, the stages time the slow and fast corners
 # together, with the slice's view of each, and the final reports add the
 # typical one.
 TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-  7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 11_fill final
-$(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 11_fill,$(eval top_stage_corners.$(stage) := SS FF))
+  7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 10_eco_3 11_fill final
+$(foreach stage,7_clock_tree 8_global_route 9_detail_route 10_eco 10_eco_2 10_eco_3 11_fill,$(eval top_stage_corners.$(stage) := SS FF))
 top_stage_corners.final := SS TT FF
 top_stage_extra.7_clock_tree := $(TOP)/slice_latency.txt flow/scan_order.tcl $(TOP)/5_scan_stitch.chains
 $(TOP)/7_clock_tree.odb: export FLOW_SCAN_CHAINS := $(TOP)/5_scan_stitch.chains
@@ -81,13 +83,18 @@ $(TOP)/5_scan_stitch.chains: $(TOP)/5_scan_stitch.odb ;
 # sign-off extracts them, those of the routed and of the filled stage. A
 # second ECO round repairs what the first one's new wires changed: after the
 # first, whose clock branch moves took 3,939 hold buffers, ten cluster
-# inputs missed hold at the fast corner by up to 3.7 ps.
+# inputs missed hold at the fast corner by up to 3.7 ps. The first two
+# rounds move clock branches as well, on extracted wires, which leaves the
+# moved branches' new wires untimed until the next extraction; the third
+# moves none and repairs what those wires changed.
 top_stage_spef.10_eco := $(TOP)/9_detail_route.spef
 top_stage_spef.10_eco_2 := $(TOP)/10_eco.spef
-top_stage_extra.10_eco_2 := $(top_stage_spef.10_eco_2)
+top_stage_spef.10_eco_3 := $(TOP)/10_eco_2.spef
+top_stage_extra.10_eco_2 := $(top_stage_spef.10_eco_2) $(TOP_ECO_HOOK) flow/top/port_hold.tcl
+top_stage_extra.10_eco_3 := $(top_stage_spef.10_eco_3) $(TOP_ECO_HOOK) flow/top/port_hold.tcl
 top_stage_spef.final := $(TOP)/11_fill.spef
-top_stage_extra.10_eco := $(top_stage_spef.10_eco)
-top_stage_extra.final := $(top_stage_spef.final)
+top_stage_extra.10_eco := $(top_stage_spef.10_eco) $(TOP_ECO_HOOK) flow/top/port_hold.tcl
+top_stage_extra.final := $(top_stage_spef.final) flow/top/port_hold.tcl
 
 TOP_EXTRACTED := $(sort $(foreach stage,$(TOP_STAGES),$(top_stage_spef.$(stage))))
 $(foreach spef,$(TOP_EXTRACTED),$(eval $(call stamped,$(spef),flow/top/extract.tcl $(spef:.spef=.def) $(SLICE_VIEW_LEF),\
@@ -111,7 +118,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	FLOW_LEVEL=sawatch_rnf FLOW_LEVEL_DIR=top FLOW_MEMORIES=$(TOP)/memories.txt \
 	FLOW_SLICE_LEF=$(SLICE_VIEW_LEF) FLOW_SLICE_LIBS='$(SLICE_VIEW_LIBS)' \
 	$(foreach corner,$(top_stage_corners.$(1)),FLOW_SLICE_LIB_$(corner)=$(call slice_view_lib,$(corner))) \
-	FLOW_CORNERS='$(top_stage_corners.$(1))' FLOW_SLICE_LATENCY=$(TOP)/slice_latency.txt FLOW_TOOL_HOOK=$(TOP_LAYOUT_HOOK) \
+	FLOW_CORNERS='$(top_stage_corners.$(1))' FLOW_SLICE_LATENCY=$(TOP)/slice_latency.txt FLOW_TOOL_HOOK=$(TOP_LAYOUT_HOOK) FLOW_ECO_HOOK=$(TOP_ECO_HOOK) \
 	FLOW_SPEF=$(top_stage_spef.$(1)) \
 	FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP_LAYOUT_NETLIST) FLOW_INPUT=$(top_stage_input.$(1)) \
 	FLOW_OUTPUT=$(TOP)/$(1) FLOW_REPORTS=$(TOP)/reports \
