@@ -3,6 +3,8 @@
 #   HOLD_DB=layout database HOLD_OUT=report HOLD_STAGES="label=stage.def ..."
 # or, on the flat hierarchy, with the settings of scripts/flat_timing.tcl:
 #   HOLD_CHAINS="level=report.chains ..." HOLD_OUT=report
+# which also writes each chain's spare buffers to report.chains, for
+# scripts/hold_spare.py to join over the modes and corners.
 
 # flat hierarchy: how many buffers of each chain the path could spare
 if {[info exists ::env(HOLD_CHAINS)]} {
@@ -28,6 +30,7 @@ if {[info exists ::env(HOLD_CHAINS)]} {
   }
 
   set totals {}
+  set per_chain [open $out.chains w]
   foreach entry $::env(HOLD_CHAINS) {
     lassign [split $entry =] chain_level listing
     if {![file exists $listing]} {
@@ -54,6 +57,7 @@ if {[info exists ::env(HOLD_CHAINS)]} {
         set count [expr {$room >= $delay ? [llength $names] : ($room <= 0 ? 0 : int($room / ($delay / [llength $names])))}]
         set spare [expr {min($spare, $count)}]
       }
+      puts $per_chain [list $chain_level $head $reason $stage [llength $names] [expr {$worst eq "" ? "untimed" : $spare}]]
       set key [list $chain_level $reason $stage]
       dict incr totals [list {*}$key buffers] [llength $names]
       dict incr totals [list {*}$key spare] [expr {$worst eq "" ? 0 : $spare}]
@@ -61,6 +65,7 @@ if {[info exists ::env(HOLD_CHAINS)]} {
     }
     close $handle
   }
+  close $per_chain
   set report [open $out w]
   puts $report "hold_buffers flat $mode $corner: buffers each cause could spare at the worst copy, keeping $margin ps of hold slack"
   puts $report [format "%-12s %-20s %-14s %8s %8s %8s" level cause stage buffers spare untimed]

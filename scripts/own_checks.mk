@@ -260,17 +260,26 @@ $(REPORTS)/cells.%.txt: FORCE
 
 hold_stages.rnf_slice := clock_tree=$(SLICE)/7_clock_tree.def global_route=$(SLICE)/8_global_route.def eco=$(SLICE)/11_eco.def
 hold_stages.sawatch_rnf := clock_tree=$(TOP)/7_clock_tree.def global_route=$(TOP)/8_global_route.def \
-  eco=$(TOP)/10_eco.def eco_2=$(TOP)/10_eco_2.def
+  eco=$(TOP)/10_eco.def eco_2=$(TOP)/10_eco_2.def eco_3=$(TOP)/10_eco_3.def
 
 $(REPORTS)/hold.%.txt: FORCE
 	@mkdir -p $(@D)
 	HOLD_DB=$(call level_folder,$*)/final.odb HOLD_OUT=$@ HOLD_STAGES='$(hold_stages.$*)' \
 	$(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.$*.log)
 
-$(REPORTS)/hold.spare.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch_rnf.txt $(FLAT_VIEWS)
-	CHECK_MODE=shift CHECK_CORNER=FF CHECK_VIEWS='$(FLAT_VIEWS)' CHECK_OUT=$(REPORTS) \
+# what the flat hold check could spare in each mode at the slow and the fast
+# corner (the flat views hold no typical parasitics), joined chain by chain
+# over the four sessions
+HOLD_SESSIONS := func.FF func.SS shift.FF shift.SS
+
+$(REPORTS)/hold.spare.%.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch_rnf.txt $(FLAT_VIEWS)
+	CHECK_MODE=$(word 1,$(subst ., ,$*)) CHECK_CORNER=$(word 2,$(subst ., ,$*)) CHECK_VIEWS='$(FLAT_VIEWS)' \
+	CHECK_OUT=$(REPORTS)/hold.spare.$* \
 	HOLD_CHAINS='rnf_slice=$(REPORTS)/hold.rnf_slice.txt.chains sawatch_rnf=$(REPORTS)/hold.sawatch_rnf.txt.chains' \
-	HOLD_OUT=$@ $(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.spare.log)
+	HOLD_OUT=$@ $(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.spare.$*.log)
+
+$(REPORTS)/hold.spare.txt: scripts/hold_spare.py $(foreach session,$(HOLD_SESSIONS),$(REPORTS)/hold.spare.$(session).txt)
+	python3 scripts/hold_spare.py $@ $(foreach session,$(HOLD_SESSIONS),$(session)=$(REPORTS)/hold.spare.$(session).txt.chains)
 
 .PHONY: cell-counts hold-buffers
 cell-counts: $(REPORTS)/cells.rnf_slice.txt $(REPORTS)/cells.sawatch_rnf.txt
