@@ -303,14 +303,16 @@ function.
        Its two rounds added 4,699 hold buffers, of which the flat check
        shows about 3,600 to be spare.
      - low
-     - Open. In run 018 the moves were nearly all idle, and the two rounds
-       still added 4,724 hold buffers, most of them between slice outputs
-       and the return merge's gated branches in the south band, which are
-       clocked up to 75 ps after the slices' registers at FF, and before
-       output ports. The flat check shows 4,319 of them to be spare. A
-       repair on the extracted parasitics of the routed result, with spare
-       buffers taken out, would remove most of them.
-     - Hold-buffer count (runs 013 and 018).
+     - The hold repair kept slack in hand at ends that met the margin
+       narrowly: 4,420 buffers for 340 failing ends in release 1.1's first
+       round, 406 with ``-hold_missed_only`` (run 020). The ECO now pads
+       only failing ends, times the ports' hold budgets as sign-off does
+       (R24), and ends with a round that moves no clock branch. The
+       slice's stages and the top's clock tree stage still keep slack in
+       hand (open: a change there places the top anew).
+     - Hold-buffer count (runs 013, 018 and 020): the ECO rounds add 196
+       hold buffers instead of 4,724, the top holds 2,225 instead of 6,753,
+       and sign-off's timing of the top passes (run 020).
    * - R22
      - The top's global route left 1,490 tracks over its adjusted capacity
        in run 012, all but 18 of them horizontal. Most (1,076) sit at the
@@ -345,3 +347,21 @@ function.
        up the band's free part, and global routing keeps it on M6.
      - Top routing (run 018): 8 hold buffers from that repair on the same
        placement, 206 on the final one.
+   * - R24
+     - The port budgets count from the register nearest the mean clock
+       arrival, which turns on a few ps: the layout's timer and sign-off's
+       put the mean at FF 5.2 ps apart and took different registers, whose
+       early and late arrivals differ by up to 47 ps. For an output's hold
+       check the layout's timer also takes the late arrival where sign-off
+       takes the early one. The ECO padded outputs for 45 ps that sign-off
+       never asked for, and input hold moved by 7 ps with the choice.
+     - medium
+     - The ECO rounds and the final reports time port hold from the
+       register near the FF mean that is hardest on each side, and raise
+       the outputs' minimum delay by that register's spread
+       (``flow/top/port_hold.tcl``), so that the flow's check is the harder
+       one for any register within 10 ps of the mean. Sign-off's own choice is
+       unchanged and decides.
+     - Run 020: output-port hold buffers 1,026 to 12; sign-off's timing of
+       the top passes at hold +5.1 ps (FF), where padding failing ends
+       alone had failed at -5.2 ps.

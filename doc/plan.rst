@@ -47,8 +47,8 @@ The synthesized counts are those of the netlists that the layouts are built
 from, the flat slice and the top with its staging queues and line stages kept
 as modules. The RTL of both levels is unchanged since the layouts of run 012
 (commit 36c7fbc for the slice, 8699f81 for the top). The placed counts are
-taken by ``scripts/cell_counts.tcl`` from the final databases of run 018,
-which the clean run 019 rebuilt unchanged.
+taken by ``scripts/cell_counts.tcl`` from the final databases of run 018
+(slice) and run 020 (top), which the clean run 021 rebuilt unchanged.
 
 .. list-table:: Cell counts by level
    :header-rows: 1
@@ -86,21 +86,21 @@ which the clean run 019 rebuilt unchanged.
      - 37,936
      - 4,767
      - 1,782
-     - 6,753
+     - 2,225
      - 16,312
-     - 67,550
+     - 63,022
    * - engine
      - 224,000
      - 267,699
      - 271,272
      - 18,143
      - 3,766
-     - 13,905
+     - 9,377
      - 37,208
-     - 344,294
+     - 339,766
 
 No count includes the register files (8 a slice) or, at the top, the slices.
-Fill cells are left out (201,569 in a slice and 946,035 at the top). The clock
+Fill cells are left out (201,569 in a slice and 957,479 at the top). The clock
 tree is every buffer and inverter that drives a clock net, with the clock
 gates that the tree builder cloned (185 at the top). Hold buffers are the
 buffers named by hold repair, and other buffers are the rest that layout added
@@ -110,14 +110,15 @@ the top). Sign-off counts 32,921 placed cells in the slice, which is our
 figure without the taps.
 
 The engine synthesizes to 20% more cells than the specification estimated
-and places to 54% more. The slice is 10% over its estimate. The top is 2.4
+and places to 52% more. The slice is 10% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
 hold 30,268 of its cells (see the split below), and the remaining 7,744 are
 about half of the 16,000 estimated for the whole top. Layout adds 20% to the
-slice and 78% to the top. At the top most of that is buffering of the
+slice and 66% to the top. At the top most of that is buffering of the
 long band buses (3,567 slew repair, 9,310 rebuffer and 1,834 crossing
-buffers) and hold repair, 4,724 of whose 6,753 buffers came with the two ECO
-rounds.
+buffers) and hold repair, whose 2,225 buffers came mostly with the clock
+tree stage (1,782 on input ports) and 196 with the ECO rounds (run 020;
+4,724 in release 1.1).
 
 The split by unit comes from a synthesis of the same RTL with the same
 libraries, constraints and options that keeps every unit as a module of its
