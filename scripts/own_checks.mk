@@ -272,14 +272,14 @@ $(REPORTS)/hold.%.txt: FORCE
 # over the four sessions
 HOLD_SESSIONS := func.FF func.SS shift.FF shift.SS
 
-$(REPORTS)/hold.spare.%.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch_rnf.txt $(FLAT_VIEWS)
+$(REPORTS)/hold_spare.%.txt: $(REPORTS)/hold.rnf_slice.txt $(REPORTS)/hold.sawatch_rnf.txt $(FLAT_VIEWS)
 	CHECK_MODE=$(word 1,$(subst ., ,$*)) CHECK_CORNER=$(word 2,$(subst ., ,$*)) CHECK_VIEWS='$(FLAT_VIEWS)' \
-	CHECK_OUT=$(REPORTS)/hold.spare.$* \
+	CHECK_OUT=$(REPORTS)/hold_spare.$* \
 	HOLD_CHAINS='rnf_slice=$(REPORTS)/hold.rnf_slice.txt.chains sawatch_rnf=$(REPORTS)/hold.sawatch_rnf.txt.chains' \
-	HOLD_OUT=$@ $(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold.spare.$*.log)
+	HOLD_OUT=$@ $(call layout,scripts/hold_buffers.tcl,$(REPORTS)/hold_spare.$*.log)
 
-$(REPORTS)/hold.spare.txt: scripts/hold_spare.py $(foreach session,$(HOLD_SESSIONS),$(REPORTS)/hold.spare.$(session).txt)
-	python3 scripts/hold_spare.py $@ $(foreach session,$(HOLD_SESSIONS),$(session)=$(REPORTS)/hold.spare.$(session).txt.chains)
+$(REPORTS)/hold.spare.txt: scripts/hold_spare.py $(foreach session,$(HOLD_SESSIONS),$(REPORTS)/hold_spare.$(session).txt)
+	python3 scripts/hold_spare.py $@ $(foreach session,$(HOLD_SESSIONS),$(session)=$(REPORTS)/hold_spare.$(session).txt.chains)
 
 .PHONY: cell-counts hold-buffers
 cell-counts: $(REPORTS)/cells.rnf_slice.txt $(REPORTS)/cells.sawatch_rnf.txt

@@ -11,11 +11,13 @@
 # the fast corner), so the choice moved the inputs' hold slack by 7 ps. The
 # hold checks here count from the register near the fast corner's mean that
 # is hardest on them: the inputs' from the one whose early arrival comes
-# first, the outputs' from the one whose early arrival comes last.
+# first, the outputs' from the one whose late arrival comes last.
 #
-# For an output's hold check this timer takes the register's late arrival,
-# where sign-off's timer takes its early one; the outputs' minimum delay is
-# raised by that register's spread, so that both count from its early one.
+# An output's hold check counts from the register's late arrival in this
+# timer and in the project's flat check, and from its early one in
+# sign-off's timer. The later one is kept: a first version that counted
+# from the early one, as sign-off does, passed sign-off but left 18 outputs
+# 6 ps short in the flat check (run 020).
 proc arrival_range {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -24,9 +26,10 @@ proc arrival_range {pin corner} {
   list $early $late
 }
 
-# {mean {early late name pin} for the earliest early, and for the latest}
-# among the registers within window ps of the mean at the corner, counted
-# as the helper counts them: no macro, and no cell that drives a clock.
+# {mean {early late name pin} with the earliest early arrival, and with the
+# latest late arrival} among the registers within window ps of the mean at
+# the corner, counted as the helper counts them: no macro, and no cell that
+# drives a clock.
 proc port_references {corner window} {
   set arrivals {}
   foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -46,8 +49,8 @@ proc port_references {corner window} {
   if {![llength $near]} {
     error "port_hold: no register within $window ps of the mean clock arrival $mean ps"
   }
-  set near [lsort -real -index 0 [lsort -index 2 $near]]
-  list $mean [lindex $near 0] [lindex $near end] [llength $near]
+  set near [lsort -index 2 $near]
+  list $mean [lindex [lsort -real -index 0 $near] 0] [lindex [lsort -real -index 1 $near] end] [llength $near]
 }
 
 # registers that may stand for the mean clock arrival at the ports (ps)
@@ -60,8 +63,7 @@ proc constrain_port_hold {corner} {
   set inputs [get_ports -filter "direction == input" $budgeted]
   set outputs [get_ports -filter "direction == output" $budgeted]
   set_input_delay -clock clk -reference_pin [lindex $first 3] -min 0 $inputs
-  set spread [expr {[lindex $last 1] - [lindex $last 0]}]
-  set_output_delay -clock clk -reference_pin [lindex $last 3] -min $spread $outputs
-  puts [format "port hold at %s, %d registers within %.1f ps of the mean %.1f ps; inputs from %s (early %.1f ps), outputs from %s (early %.1f ps, late %.1f ps)" \
-    $corner $candidates $window $mean [lindex $first 2] [lindex $first 0] [lindex $last 2] [lindex $last 0] [lindex $last 1]]
+  set_output_delay -clock clk -reference_pin [lindex $last 3] -min 0 $outputs
+  puts [format "port hold at %s, %d registers within %.1f ps of the mean %.1f ps; inputs from %s (early %.1f ps), outputs from %s (late %.1f ps)" \
+    $corner $candidates $window $mean [lindex $first 2] [lindex $first 0] [lindex $last 2] [lindex $last 1]]
 }
