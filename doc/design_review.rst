@@ -306,12 +306,13 @@ function.
      - The hold repair kept slack in hand at ends that met the margin
        narrowly: 4,420 buffers for 340 failing ends in release 1.1's first
        round, 406 with ``-hold_missed_only`` (run 020). The ECO now pads
-       only failing ends, times the ports' hold budgets as sign-off does
-       (R24), and ends with a round that moves no clock branch. The
+       only failing ends, times the ports' hold budgets from the register
+       near the mean that is hardest on them (R24), and ends with a round
+       that moves no clock branch. The
        slice's stages and the top's clock tree stage still keep slack in
        hand (open: a change there places the top anew).
-     - Hold-buffer count (runs 013, 018 and 020): the ECO rounds add 196
-       hold buffers instead of 4,724, the top holds 2,225 instead of 6,753,
+     - Hold-buffer count (runs 013, 018 and 020): the ECO rounds add 531
+       hold buffers instead of 4,724, the top holds 2,560 instead of 6,753,
        and sign-off's timing of the top passes (run 020).
    * - R22
      - The top's global route left 1,490 tracks over its adjusted capacity
@@ -351,17 +352,17 @@ function.
      - The port budgets count from the register nearest the mean clock
        arrival, which turns on a few ps: the layout's timer and sign-off's
        put the mean at FF 5.2 ps apart and took different registers, whose
-       early and late arrivals differ by up to 47 ps. For an output's hold
-       check the layout's timer also takes the late arrival where sign-off
-       takes the early one. The ECO padded outputs for 45 ps that sign-off
-       never asked for, and input hold moved by 7 ps with the choice.
+       early and late arrivals differ by up to 47 ps, and the choice moved
+       the inputs' hold by 7 ps. For an output's hold check the layout's
+       timer and the flat check take the register's late arrival, sign-off
+       its early one.
      - medium
      - The ECO rounds and the final reports time port hold from the
-       register near the FF mean that is hardest on each side, and raise
-       the outputs' minimum delay by that register's spread
-       (``flow/top/port_hold.tcl``), so that the flow's check is the harder
-       one for any register within 10 ps of the mean. Sign-off's own choice is
+       register within 10 ps of the FF mean that is hardest on each side:
+       inputs from the earliest early arrival, outputs from the latest late
+       arrival (``flow/top/port_hold.tcl``). Sign-off's own choice is
        unchanged and decides.
-     - Run 020: output-port hold buffers 1,026 to 12; sign-off's timing of
-       the top passes at hold +5.1 ps (FF), where padding failing ends
-       alone had failed at -5.2 ps.
+     - Run 020: sign-off's timing of the top passes at hold +5.1 ps (FF),
+       where padding failing ends alone had failed at -5.2 ps; a version
+       that read outputs as sign-off does passed sign-off and failed the
+       flat check by 6.0 ps on 18 outputs.

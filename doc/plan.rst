@@ -86,21 +86,21 @@ taken by ``scripts/cell_counts.tcl`` from the final databases of run 018
      - 37,936
      - 4,767
      - 1,782
-     - 2,225
+     - 2,560
      - 16,312
-     - 63,022
+     - 63,357
    * - engine
      - 224,000
      - 267,699
      - 271,272
      - 18,143
      - 3,766
-     - 9,377
+     - 9,712
      - 37,208
-     - 339,766
+     - 340,101
 
 No count includes the register files (8 a slice) or, at the top, the slices.
-Fill cells are left out (201,569 in a slice and 957,479 at the top). The clock
+Fill cells are left out (201,569 in a slice and 956,548 at the top). The clock
 tree is every buffer and inverter that drives a clock net, with the clock
 gates that the tree builder cloned (185 at the top). Hold buffers are the
 buffers named by hold repair, and other buffers are the rest that layout added
@@ -114,10 +114,10 @@ and places to 52% more. The slice is 10% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
 hold 30,268 of its cells (see the split below), and the remaining 7,744 are
 about half of the 16,000 estimated for the whole top. Layout adds 20% to the
-slice and 66% to the top. At the top most of that is buffering of the
+slice and 67% to the top. At the top most of that is buffering of the
 long band buses (3,567 slew repair, 9,310 rebuffer and 1,834 crossing
-buffers) and hold repair, whose 2,225 buffers came mostly with the clock
-tree stage (1,782 on input ports) and 196 with the ECO rounds (run 020;
+buffers) and hold repair, whose 2,560 buffers came mostly with the clock
+tree stage (1,782 on input ports) and 531 with the ECO rounds (run 020;
 4,724 in release 1.1).
 
 The split by unit comes from a synthesis of the same RTL with the same

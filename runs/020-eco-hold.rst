@@ -4,7 +4,7 @@ The top's ECO hold buffers at their causes, and more tries at the route
 Release 1.1 (run 019) holds 6,753 hold buffers at the top, 4,724 of them from
 its two ECO rounds, and the flat hold check found 4,319 of those spare (R21).
 This run finds three causes in the ECO, removes them, and builds the top again
-from its ECO rounds on. The layouts before the ECO, and the slice, are those
+from its ECO rounds on, in two versions of which the second is kept. The layouts before the ECO, and the slice, are those
 of release 1.1. It also records four more tries at the global route's last
 tracks over capacity, none of which was kept.
 
@@ -59,8 +59,11 @@ check laypnr takes that register's late arrival, and sign-off's timer its
 early one. On the release layout at FF, ``chi_txrsp_flit[35]`` counted from
 ``u_return_merge.g_slice[2].u_lines/g_beat[3].data[186]`` in laypnr, whose
 arrival there is 300.3 ps early and 345.6 ps late: the output had to hold
-45 ps longer in the layout's timing than in sign-off's. This is why the
-flat check found 966 of the ECO's 1,010 output-port buffers spare.
+45 ps longer in the layout's timing than in sign-off's. The project's flat
+check runs in laypnr and reads it as laypnr does; it found 966 of the ECO's
+1,010 output-port buffers spare because its reference, the register nearest
+the mean of all flops, came 18 ps earlier than the ECO's (cause 3), and
+because of the slack kept in hand (cause 1).
 
 Cause 3: which register stands for the mean
 -------------------------------------------
@@ -89,17 +92,25 @@ What the ECO does now
   and the final reports, with both corners loaded: among the registers
   whose arrival lies within 10 ps of the mean at FF, the inputs count from
   the one whose early arrival comes first, and the outputs from the one
-  whose early arrival comes last, with their minimum delay raised by that
-  register's early-to-late spread. In the kept build that was 7,641
-  registers, the inputs counting from 295.1 ps and the outputs from the
-  early arrival of a register 44.5 ps between early and late.
+  whose late arrival comes last.
 - A third round (``10_eco_3``) moves no clock branch, so that the last
   hold repair times every clock wire as extracted. In this build the second
   round's moves changed no net, and the third round added nothing.
 - Hold repair pads only the ends that miss the margin (the ECO hook).
 
-Sign-off's timing check on the result (``--only timing``) passed all 42
-items: setup +28.4 ps at SS, hold +5.1 ps at FF, +15.0 ps at SS and +14.2 ps
+A first version counted the outputs from the early arrival of the register
+whose early arrival comes last, raising their minimum delay by its
+early-to-late spread, so as to read them as sign-off does. Its layout
+(commit 3c31e56) passed sign-off's size, placement, routing, power, IR and
+timing checks with ``--record`` (setup +28.4 ps at SS, hold +5.1 ps at FF,
+2,225 hold buffers at the top), but the project's flat hold check, which
+runs in laypnr and reads an output's budget from the late arrival, found 18
+``chi_txrsp_flit`` outputs up to 6.0 ps short at FF. The kept version
+(commit 31414d5) reads the outputs as laypnr and the flat check do, from the
+latest late arrival near the mean, and pads 334 more output buffers.
+
+Sign-off's timing check on the kept layout (``--only timing``) passed all 42
+items: setup +31.0 ps at SS, hold +5.1 ps at FF, +17.7 ps at SS and +14.1 ps
 at TT, in both modes.
 
 .. list-table:: The top's hold buffers by cause (``make build/reports/hold.sawatch_rnf.txt``)
@@ -107,31 +118,39 @@ at TT, in both modes.
 
    * - cause
      - release 1.1
-     - this run
+     - first version
+     - kept
    * - after slice outputs
      - 3,318
      - 31
+     - 32
    * - input ports
      - 2,268
+     - 2,142
      - 2,142
    * - output ports
      - 1,026
      - 12
+     - 346
    * - scan hops
      - 116
+     - 35
      - 35
    * - scan ports and other
      - 25
      - 5
+     - 5
    * - all
      - 6,753
      - 2,225
+     - 2,560
    * - of which the ECO rounds
      - 4,724
      - 196
+     - 531
 
-The top now holds 63,022 placed cells without fill instead of 67,550, and
-the engine 9,377 hold buffers (8 x 894 + 2,225) instead of 13,905. The
+The top now holds 63,357 placed cells without fill instead of 67,550, and
+the engine 9,712 hold buffers (8 x 894 + 2,560) instead of 13,905. The
 top's input-port buffers from the clock tree stage (1,782) and from the
 repair at global route (204) are those of release 1.1: those stages also
 keep slack in hand, but a change there places and routes the top anew (see
@@ -204,10 +223,11 @@ tries removes them, so the overflow stays open as in run 018.
 Build and records
 -----------------
 
-The layout above is commit 3c31e56 built from the release's slice and the
-top's routed database of release 1.1, at 8 threads; its DEFs were rebuilt
-once more from the commit's files and came out byte for byte the same.
-Sign-off's size, placement, routing, power, IR and timing checks then ran on
-the top with ``--record``, which renewed the top's figures in
-``runs/signoff.csv``. Run 021 is the whole ``make signoff`` of the same
-commit from a clean checkout.
+Both versions were built from the release's slice and the top's routed
+database of release 1.1, at 8 threads. The first version's DEFs were built
+once more from its commit's files and came out byte for byte the same.
+Sign-off's size, placement, routing, power, IR and timing checks ran on the
+first version with ``--record``, which renewed the top's figures in
+``runs/signoff.csv`` (commit 56d93cd); those of the kept version lie within
+the record check's 2% of them. Run 021 is the whole ``make signoff`` of the
+kept version from a clean checkout.
