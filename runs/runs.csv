@@ -71,3 +71,6 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 018,9bf6ffa,sawatch_rnf,final,28.9,0,13.4,,0,11451,62783
 019,035a7d9,rnf_slice,final,89.7,0,11.4,,0,5871,32921
 019,035a7d9,sawatch_rnf,final,28.9,0,13.4,,0,11451,62783
+020,3c31e56,sawatch_rnf,final,28.4,0,5.1,,0,11106,58255
+021,31414d5,rnf_slice,final,89.7,0,11.4,,0,5871,32921
+021,31414d5,sawatch_rnf,final,31.0,0,5.1,,0,11134,58590
