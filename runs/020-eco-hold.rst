@@ -27,8 +27,9 @@ Cause 1: hold repair keeps slack in hand
 
 Before the first round, in the round's own session, that path missed the
 ECO's 5 ps hold margin by 6.7 ps (slack -1.7 ps), and the round gave it
-61 ps. laypnr's hold repair aims past the margin at ends that meet it only
-narrowly, unless told ``-hold_missed_only``. On the release's routed
+61 ps. The router's hold repair aims past the margin at ends that meet it
+only narrowly, unless told to pad failing ends alone (its option is named in
+the tools README). On the release's routed
 database, with the same clock branch moves, the first round found the same
 340 failing ends and added:
 
@@ -55,12 +56,12 @@ Cause 2: an output's hold budget, read two ways
 
 The SDC counts the port budgets from the register nearest the mean clock
 arrival (``at_mean_arrival`` of sign-off's helper). For an output's hold
-check laypnr takes that register's late arrival, and sign-off's timer its
+check the layout tool takes that register's late arrival, and sign-off's timer its
 early one. On the release layout at FF, ``chi_txrsp_flit[35]`` counted from
-``u_return_merge.g_slice[2].u_lines/g_beat[3].data[186]`` in laypnr, whose
+``u_return_merge.g_slice[2].u_lines/g_beat[3].data[186]`` in the layout tool, whose
 arrival there is 300.3 ps early and 345.6 ps late: the output had to hold
 45 ps longer in the layout's timing than in sign-off's. The project's flat
-check runs in laypnr and reads it as laypnr does; it found 966 of the ECO's
+check runs in the layout tool and reads it as that tool does; it found 966 of the ECO's
 1,010 output-port buffers spare because its reference, the register nearest
 the mean of all flops, came 18 ps earlier than the ECO's (cause 3), and
 because of the slack kept in hand (cause 1).
@@ -70,7 +71,7 @@ Cause 3: which register stands for the mean
 
 Which register is nearest the mean turns on a few ps. On the layout of the
 first try, the mean at FF was 317.7 ps in OpenROAD's timer (the helper's
-branch that sign-off uses) and 323.0 ps in laypnr, and the two took
+branch that sign-off uses) and 323.0 ps in the layout tool, and the two took
 different registers. With both corners loaded, as the ECO rounds have them,
 the helper takes the register nearest the mean at both corners: on one and
 the same database and parasitics, the second round (both corners,
@@ -104,9 +105,9 @@ early-to-late spread, so as to read them as sign-off does. Its layout
 (commit 3c31e56) passed sign-off's size, placement, routing, power, IR and
 timing checks with ``--record`` (setup +28.4 ps at SS, hold +5.1 ps at FF,
 2,225 hold buffers at the top), but the project's flat hold check, which
-runs in laypnr and reads an output's budget from the late arrival, found 18
+runs in the layout tool and reads an output's budget from the late arrival, found 18
 ``chi_txrsp_flit`` outputs up to 6.0 ps short at FF. The kept version
-(commit 31414d5) reads the outputs as laypnr and the flat check do, from the
+(commit 31414d5) reads the outputs as the layout tool and the flat check do, from the
 latest late arrival near the mean, and pads 334 more output buffers.
 
 Sign-off's timing check on the kept layout (``--only timing``) passed all 42
