@@ -5,3 +5,9 @@
 # sign-off limit asks for. Left on, the repair after global routing buffered
 # 30,160 nets for "sharper edges" (RSZ-9972) and overflowed the bands.
 set_signoff_parts -noise_cures 0
+
+# Routing estimate of detailed placement. laypnr routes a copy of the placed
+# design without timing and keeps nothing of it.
+proc routing_estimate_fails {report_file} {
+  return [expr {![check_routability -report_file $report_file]}]
+}
