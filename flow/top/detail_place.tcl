@@ -38,7 +38,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cell_usage > $reports/6_detail_place_cells.rpt
 
 # Routing estimate on a copy of the placement; the routes are not kept.
-if {![check_routability -report_file $reports/6_detail_place_congestion.rpt]} {
+if {[routing_estimate_fails $reports/6_detail_place_congestion.rpt]} {
   puts "detail_place: global routing foresees overflow, see $reports/6_detail_place_congestion.rpt"
 }
 
