@@ -74,3 +74,5 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 020,3c31e56,sawatch_rnf,final,28.4,0,5.1,,0,11106,58255
 021,31414d5,rnf_slice,final,89.7,0,11.4,,0,5871,32921
 021,31414d5,sawatch_rnf,final,31.0,0,5.1,,0,11134,58590
+022,ac78eaa,sawatch_rnf,global_route,-31.6,-31.6,-6.0,59,,,
+022,ac78eaa,sawatch_rnf,global_route,0,0,-35.8,65,,,
