@@ -305,7 +305,7 @@ function.
      - low
      - The hold repair kept slack in hand at ends that met the margin
        narrowly: 4,420 buffers for 340 failing ends in release 1.1's first
-       round, 406 with ``-hold_missed_only`` (run 020). The ECO now pads
+       round, 406 when it padded only failing ends (run 020). The ECO now pads
        only failing ends, times the ports' hold budgets from the register
        near the mean that is hardest on them (R24), and ends with a round
        that moves no clock branch. The

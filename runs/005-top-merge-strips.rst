@@ -4,12 +4,10 @@ Top placement: merges spread by column
 The first placement of the top (run 004) held every unit in its band, but it
 could not be routed and missed the clock by 301 ps. Global routing foresaw
 936,160 tracks over 115% of what detailed routing fills, almost all of it in
-horizontal layers along the middle of the south band::
-
-    [WARNING GRT-9042] The design is not likely to route: global_route stops for
-    congestion on this placement. The tightest area, (279.3, 22.8) (281.6, 25.1) um,
-    asks for 3147% of what detailed routing fills with ease; 26% of the die asks
-    for over 100%
+horizontal layers along the middle of the south band. The router stopped for
+congestion: its tightest area, (279.3, 22.8) to (281.6, 25.1) um, asked for
+3,147% of what detailed routing fills with ease, and 26% of the die for over
+100%.
 
 Two things crowded the band. The staging queues of all eight slices stood near
 the middle of their band, whatever column their slice was in, so every slice's

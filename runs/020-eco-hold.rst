@@ -40,9 +40,9 @@ database, with the same clock branch moves, the first round found the same
      - hold buffers
    * - release 1.1 (``repair_timing -hold -hold_margin 5``)
      - 4,420
-   * - with ``-hold_beyond 0``
+   * - with no padding asked beyond the margin
      - 4,420
-   * - with ``-hold_missed_only``
+   * - padding only the failing ends
      - 406
 
 The option now comes from ``tools/top_eco_hook.tcl``. Alone it was not
@@ -172,7 +172,7 @@ The four-session figures of the new layout are in run 021.
 Hold repair at every stage (tried, not kept)
 --------------------------------------------
 
-With ``-hold_missed_only`` at every hold repair of both levels (the slice's
+With only failing ends padded at every hold repair of both levels (the slice's
 clock tree, global route and ECO stages, and the top's clock tree stage as
 well), the slice came to 372 hold buffers instead of 894 (its global-route
 repair added 44 instead of 561) and the top to 1,983. New slice views

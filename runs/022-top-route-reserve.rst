@@ -63,8 +63,10 @@ release went from 32,882 tracks over the reserve to 4 tracks at the limit of
 50 rounds, with 2 edges short of real tracks, and the step after the rounds
 left 1. The route after the repair (rerun with its rounds printed) ended
 after 30 rounds, at the first round that left no edge short of real tracks,
-with 12 over the reserve. Once no
-edge lacks real tracks the rounds end, whatever the count over the reserve.
+with 12 over the reserve. In every probe but one the rounds ended at the
+first round that left no edge short of real tracks, whatever the count over
+the reserve. With a reserve 5 points smaller they went on for 8 rounds with
+none short, from 24 tracks to 17, and then ended too.
 
 .. list-table::
    :header-rows: 1
