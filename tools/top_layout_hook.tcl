@@ -11,3 +11,7 @@ set_signoff_parts -noise_cures 0
 proc routing_estimate_fails {report_file} {
   return [expr {![check_routability -report_file $report_file]}]
 }
+
+# Hold repair at the clock tree stage pads only the ends that miss its
+# margin, as in the ECO rounds (top_eco_hook.tcl).
+set hold_repair_options {-hold_missed_only}
