@@ -39,7 +39,7 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 detailed_placement
 
 set after [net_pins]

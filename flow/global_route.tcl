@@ -17,7 +17,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -74,8 +74,10 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
 
-# The tree builder's options beyond OpenROAD's own come from tools/.
+# The tree builder's and the hold repair's options beyond OpenROAD's own
+# come from tools/.
 set clock_tree_options {}
+set hold_repair_options {}
 if {[info exists ::env(FLOW_TOOL_HOOK)]} {
   source $::env(FLOW_TOOL_HOOK)
 }

@@ -462,7 +462,7 @@ estimate_parasitics -placement
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

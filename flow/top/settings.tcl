@@ -4,7 +4,9 @@
 set top_module sawatch_rnf
 
 # Settings of the layout tool itself, from tools/, which each stage applies
-# to the design once it is read.
+# to the design once it is read. The hook may also give the hold repair
+# options of its own.
+set hold_repair_options {}
 proc tool_settings {} {
   if {[info exists ::env(FLOW_TOOL_HOOK)]} {
     uplevel #0 [list source $::env(FLOW_TOOL_HOOK)]
