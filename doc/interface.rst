@@ -797,7 +797,9 @@ snoop at a time, so later snoops to the same slice wait behind a deferred one.
 Snoops to different slices may reach the cluster in an order other than the
 fabric's: the top sends the oldest waiting snoop whose slice can take one, so
 a snoop held for one slice does not hold up snoops to the others. Snoops with
-one slice hash keep the fabric's order.
+one slice hash keep the fabric's order. The slices' forwarded snoops are
+merged onto ``cl_snp`` round-robin, so while one slice has a forwarded snoop
+waiting for ``cl_snp``, no other slice sends two.
 
 A slice holds its line returns while a snoop that it forwarded has not yet
 been taken on ``cl_snp``. So every forwarded snoop briefly holds that slice's
@@ -841,6 +843,8 @@ Requests that meet
      - round-robin at the TXREQ merge; order free
    * - lines of different slices ready to return in the same cycle
      - round-robin; order free, beats never interleave
+   * - forwarded snoops of different slices waiting for ``cl_snp``
+     - round-robin; order free, but no slice sends two while another waits
    * - a read and a write of one word of a slice's memories in the same cycle
      - cannot occur; an entry's words are written before the entry is read
    * - two PCrdGrants with one key while entries of several slices wait on it
