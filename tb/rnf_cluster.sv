@@ -60,6 +60,7 @@ module rnf_cluster
   bit rdat_stop;
   bit rsp_stop;
   bit snp_stop;
+  int snp_tokens;
   int answer_delay_min;
   int answer_delay_max;
   int datasent_percent;
@@ -116,6 +117,7 @@ module rnf_cluster
     rdat_stop = 0;
     rsp_stop = 0;
     snp_stop = 0;
+    snp_tokens = -1;
     answer_delay_min = 1;
     answer_delay_max = 12;
     datasent_percent = 20;
@@ -267,6 +269,7 @@ module rnf_cluster
         answer.datasent = rng.chance(datasent_percent);
         answers.push_back(answer);
       end
+      if (cl_snp_valid === 1'b1 && snp_ready_q && snp_tokens > 0) snp_tokens--;
       if (snprsp_pending && cl_snprsp_ready === 1'b1) snprsp_pending = 0;
     end
 
@@ -305,7 +308,8 @@ module rnf_cluster
 
     rdat_ready_q <= !rdat_stop && rng.chance(rdat_ready_percent);
     rsp_ready_q <= !rsp_stop && rng.chance(rsp_ready_percent);
-    snp_ready_q <= !snp_stop && rng.chance(snp_ready_percent);
+    // A test may ration snoop transfers, one for each token it hands over.
+    snp_ready_q <= !snp_stop && snp_tokens != 0 && rng.chance(snp_ready_percent);
   end
 
 endmodule

@@ -353,6 +353,9 @@ module tb;
   // A snoop that is not deferred must reach cl_snp within this many cycles of its flit.
   localparam int FORWARD_LIMIT = 20;
 
+  // cycles between snoops taken in the snoop turns
+  localparam int SNOOP_TURN_GAP = 8;
+
   // reset
   task automatic assert_reset(input real fraction);
     @(posedge clk);
@@ -550,6 +553,24 @@ module tb;
                          turn_sent[slice] + 1, slice, other, turn_sent[other], TURN_ROUNDS));
       end
       turn_sent[slice]++;
+    end
+  end
+
+  // Snoop turns: while the slice under test has a forwarded snoop waiting, no other slice may
+  // have two taken on cl_snp
+  int snoop_turn_slice = -1;
+  int snoop_turn_taken[8];
+
+  always @(posedge clk) begin
+    if (snoop_turn_slice >= 0 && rst_n === 1'b1 && cl_snp_valid === 1'b1 && cl_snp_ready === 1'b1) begin
+      int slice;
+      // Assigned apart from the declaration, whose initializer a static block runs only once.
+      slice = int'(slice_hash(cl_snp_addr[44:3]));
+      if (slice != snoop_turn_slice && snoop_turn_taken[slice] > 0)
+        fail($sformatf("snoop %0d of slice %0d taken on cl_snp while slice %0d has one waiting",
+                       snoop_turn_taken[slice] + 1, slice, snoop_turn_slice));
+      snoop_turn_taken[slice]++;
+      if (slice == snoop_turn_slice) snoop_turn_slice = -1;
     end
   end
 
@@ -960,6 +981,61 @@ module tb;
       cluster.snp_stop = 0;
       wait_idle(600);
     end
+
+    snoop_turns();
+  endtask
+
+  // For each slice under test, with cl_snp_ready low, the next slice's snoop fills cl_snp and the
+  // one after it is chosen to follow. Then a snoop of the slice under test and one of each other
+  // slice wait behind them, all eight slots in use, and a refill for every other slice waits at
+  // the fabric. The cluster takes one snoop every few cycles, which leaves time for each freed
+  // slot to be answered and refilled, so the other slices keep snoops waiting.
+  task automatic snoop_turns();
+    bit [18:0] key;
+    bit [18:0] key_under_test;
+    int order[8];
+    int start;
+    int takes;
+    int most_takes = 0;
+    cluster.answer_delay_min = 1;
+    cluster.answer_delay_max = 3;
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (order[step]) order[step] = (slice + 1 + step) % 8;
+      cluster.snp_tokens = 0;
+      repeat (2) @(posedge clk);
+
+      // the snoop on cl_snp, then the one chosen next
+      send_snoop_now(line_in(order[0]), key);
+      wait_forward(key, FORWARD_LIMIT + 10, "snoop turns");
+      if (slice_hash(cl_snp_addr[44:3]) != 3'(order[0])) fail("snoop turns: cl_snp does not hold the first snoop");
+      send_snoop_now(line_in(order[1]), key);
+      repeat (FORWARD_LIMIT) @(posedge clk);
+
+      // the slice under test, the five others and the refills
+      key_under_test = fabric.send_snoop(line_in(slice), 0);
+      for (int step = 2; step < 7; step++) key = fabric.send_snoop(line_in(order[step]), 0);
+      for (int step = 0; step < 7; step++) void'(fabric.send_snoop(line_in(order[step]), 0));
+      while (snoop_times(key).t_arrive < 0) @(posedge clk);
+      repeat (FORWARD_LIMIT) @(posedge clk);
+
+      foreach (snoop_turn_taken[other]) snoop_turn_taken[other] = 0;
+      snoop_turn_slice = slice;
+      takes = 0;
+      while (snoop_times(key_under_test).t_taken < 0 && takes < 16) begin
+        cluster.snp_tokens = 1;
+        start = cycle;
+        while (cluster.snp_tokens > 0 && cycle - start < 50) @(posedge clk);
+        takes++;
+        repeat (SNOOP_TURN_GAP) @(posedge clk);
+      end
+      snoop_turn_slice = -1;
+      cluster.snp_tokens = -1;
+      if (snoop_times(key_under_test).t_taken < 0)
+        fail($sformatf("snoop turns: the snoop of slice %0d not taken after %0d others", slice, takes));
+      if (takes > most_takes) most_takes = takes;
+      wait_idle(600);
+    end
+    $display("snoop turns: at most %0d snoops taken up to the one of the slice under test", most_takes);
   endtask
 
   // Retries from several home nodes, grants before their RetryAck, and grants for one
