@@ -546,7 +546,8 @@ module tb;
 
   always @(posedge clk) begin
     if (turns_on && rst_n === 1'b1 && chi_txreq_flitv === 1'b1) begin
-      int slice = int'(chi_txreq_flit[26:24]);
+      int slice;
+      slice = int'(chi_txreq_flit[26:24]);
       for (int other = 0; other < 8; other++) begin
         if (other != slice && turn_sent[other] < TURN_ROUNDS && turn_sent[other] < turn_sent[slice])
           fail($sformatf("TXREQ flit %0d of slice %0d while slice %0d has sent %0d of its %0d waiting at the merge",
