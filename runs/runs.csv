@@ -76,3 +76,6 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 021,31414d5,sawatch_rnf,final,31.0,0,5.1,,0,11134,58590
 022,ac78eaa,sawatch_rnf,global_route,-31.6,-31.6,-6.0,59,,,
 022,ac78eaa,sawatch_rnf,global_route,0,0,-35.8,65,,,
+023,2d39029,rnf_slice,final,100.8,0,6.1,,0,5823,32399
+023,2d39029,sawatch_rnf,global_route,-12.0,-12.0,0.0,43,,,
+023,2d39029,sawatch_rnf,final,12.2,0,5.5,,0,11219,58167
