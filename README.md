@@ -118,11 +118,12 @@ Open:
   the first route and 12 at the route after the repair, against 1,367 and
   1,195 in release 1.0. Every such gcell edge still has free tracks, and
   detailed routing closes with no violation, but the count is not zero
-  (run 018, R22). Five more tries in run 020 (room around the overflowing
-  edges, a lower placement density, padding in global placement, routing
-  without timing weights, and new slice views) left up to 94 tracks, none
-  fewer than 1 and 12: the count moves about with any change of the
-  placement.
+  (run 018, R22). Run 022 found why no try removes it: the bands' horizontal
+  layers carry 70 to 85% of what the reserve leaves in their busiest rows,
+  and the router ends its rounds once no edge is short of real tracks, so
+  the count over the reserve is wherever that round leaves it (1 to about
+  100 over the tries of runs 018, 020 and 022). A zero with margin needs
+  fewer horizontal wires in the bands or more tracks, and neither was tried.
 - Hold repair still keeps slack in hand at the slice's stages and at the
   top's clock tree stage. Padding only failing ends there took a slice from
   894 hold buffers to 372 (run 020), but new slice views place and route the
