@@ -309,11 +309,11 @@ function.
        only failing ends, times the ports' hold budgets from the register
        near the mean that is hardest on them (R24), and ends with a round
        that moves no clock branch. The
-       slice's stages and the top's clock tree stage still keep slack in
-       hand (open: a change there places the top anew).
-     - Hold-buffer count (runs 013, 018 and 020): the ECO rounds add 531
-       hold buffers instead of 4,724, the top holds 2,560 instead of 6,753,
-       and sign-off's timing of the top passes (run 020).
+       slice's hold repairs and the top's clock tree stage now also pad only
+       failing ends (run 023).
+     - Hold-buffer count (runs 013, 018, 020 and 023): a slice holds 372
+       hold buffers instead of 894 and the top 2,255 instead of 6,753, and
+       sign-off passes at both levels (run 024).
    * - R22
      - The top's global route left 1,490 tracks over its adjusted capacity
        in run 012, all but 18 of them horizontal. Most (1,076) sit at the

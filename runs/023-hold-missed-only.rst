@@ -104,7 +104,7 @@ Sign-off's size, placement, routing, power, IR and timing checks on this
 top (``--record``) passed, with setup +12.2 ps at SS (release 1.2:
 +31.0 ps) and hold +5.5 ps at FF (+5.1 ps). The worst setup path runs from
 ``ahb_haddr[4]`` to ``u_regs.read_error`` through three hold buffers that
-the clock tree stage put on that input. Cell area rose from 11,106 to
+the ECO's first round put on that input. Cell area rose from 11,106 to
 11,219 um2 with the larger clock tree, and power, drop and wire length
 changed by under 2%. The own checks passed on this build: flat setup
 +19.2 ps at SS (+36.0 ps) and hold +4.5 ps at FF (+1.8 ps), insertion

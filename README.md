@@ -13,22 +13,24 @@ slice `rnf_slice` (64 entries and eight register-file macros each).
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
-**Release 1.2 passes sign-off at both levels.** It is commit 31414d5, tagged
-`v1.2`. One `make signoff` from a clean checkout of that commit, with an empty
+**Release 1.3 passes sign-off at both levels.** It is commit 71e09f3, tagged
+`v1.3`. One `make signoff` from a clean checkout of that commit, with an empty
 build folder, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS
 for the slice and for the top, with every one of the project's own checks
-passing (run 021, 2 h 8 min on this machine). Against release 1.1 (commit
-035a7d9, run 019) only the top's ECO rounds changed (run 020): their hold
-repair pads only the ends that miss its margin, they time the ports' hold
-budgets from the register near the mean clock arrival that is hardest on
-them, and a third round moves no clock branch. The top holds 2,560 hold
-buffers instead of 6,753, and the engine 9,712 instead of 13,905 (24,754 in
-release 1.0). The layouts before the top's ECO are those of release 1.1. What
-stays open is listed below.
+passing (run 024, 2 h 28 min on this machine). Against release 1.2 (commit
+31414d5, run 021) every hold repair of both levels now pads only the ends
+that miss its margin, as the top's ECO rounds already did (run 023), and
+the bench checks that the snoop merge onto `cl_snp` is round-robin. A slice
+holds 372 hold buffers instead of 894 and the top 2,255 instead of 2,560, so
+the engine holds 5,231 instead of 9,712 (24,754 in release 1.0). The new
+slice views placed and routed the top anew: its setup slack at sign-off is
++12.2 ps instead of +31.0 ps, and its global route leaves more tracks over
+the reserve (run 022 explains why that count moves). What stays open is
+listed below.
 
 ## Targets and results
 
-Figures come from run 021, the release run at 31414d5, unless the last column
+Figures come from run 024, the release run at 71e09f3, unless the last column
 names another (runs table in [runs/runs.csv](runs/runs.csv), records in
 `runs/`, sign-off figures in [runs/signoff.csv](runs/signoff.csv)). Figures
 that rest on the register files are estimates, because those macros have a
@@ -42,22 +44,22 @@ typical timing view only. RTL freeze: commit 948c3cd (first frozen at
 | half reads, half writes, one request a cycle | at least 990 requests/kcycle | | 1,000 | bench, `test=mixed` |
 | random-address read stream | reported (known limit) | | 801 beats/kcycle | bench, `test=random` |
 | snoop against pending requests | one cycle | one-cycle decision over 64 entries | | `rnf_snoop`, `test=snoop` |
-| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +89.7 ps | +31.0 ps (flat over both levels +36.0 ps) | sign-off; own flat timing |
-| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +11.4 ps (FF) | +5.1 ps (FF; flat +1.8 ps) | sign-off; own flat timing |
-| shift mode (100 MHz), hold | slack at least 0 | +22.3 ps (SS), +11.4 ps (FF) | +17.7 ps (SS), +5.1 ps (FF) | sign-off |
-| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 527.4 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
-| skew over all flops of the hierarchy | at most 100 ps | 27.2 ps inside the slice | 64.5 ps over all 90,887 flops, flat (SS; 57.6 ps at FF) | sign-off; own clock-tree check |
-| registers on port paths | within 55.6 ps of the mean arrival | 14.4 ps | 28.3 ps (functional mode, SS) | sign-off clocks |
-| utilization of the partition (routed) | 54% | 53.42% | | sign-off |
+| setup at SS, 1111 ps, 5% OCV, 33 ps | slack at least 0 | +100.8 ps | +12.2 ps (flat over both levels +19.2 ps) | sign-off; own flat timing |
+| hold, 8 ps uncertainty, SS and FF | slack at least 0 | +6.1 ps (FF) | +5.5 ps (FF; flat +4.5 ps) | sign-off; own flat timing |
+| shift mode (100 MHz), hold | slack at least 0 | +14.5 ps (SS), +6.1 ps (FF) | +18.3 ps (SS), +5.5 ps (FF) | sign-off |
+| clock insertion at any flop | at most 595 ps | 197 ps mean behind the slice pin (SS) | 524.7 ps at the latest flop, flat over both levels (SS) | sign-off; own clock-tree check |
+| skew over all flops of the hierarchy | at most 100 ps | 27.6 ps inside the slice | 67.7 ps over all 90,887 flops, flat (SS; 53.6 ps at FF) | sign-off; own clock-tree check |
+| registers on port paths | within 55.6 ps of the mean arrival | 14.6 ps | 34.1 ps (functional mode, SS) | sign-off clocks |
+| utilization of the partition (routed) | 54% | 53.07% | | sign-off |
 | outline | at most 14,600 um2 slice, 165,500 um2 top | 14,465.7 um2 | 163,872.7 um2 (547.78 x 299.16 um) | sign-off goals |
 | channels between slices | at most 12 um | | 5.40 um (columns), 11.88 um (rows) | own layout-targets check |
-| SLVT share of instances | at most 25% | 0% | 0% (of 317,932 cells in the engine) | own layout-targets check |
+| SLVT share of instances | at most 25% | 0% | 0% (of 313,329 cells in the engine) | own layout-targets check |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing |
-| static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.57% VDD, 1.40% VSS (engine 522 mW) | sign-off |
+| static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.57% VDD, 1.39% VSS (engine 521 mW) | sign-off |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| global route of the top, tracks over the adjusted capacity | none (closure goal) | | 1 at the first route, 12 after the repair (1,367 and 1,195 in release 1.0) | flow logs, runs 018 and 020 |
+| global route of the top, tracks over the adjusted capacity | none (closure goal) | | 43 at the first route, 28 after the repair (1 and 12 in release 1.2, 1,367 and 1,195 in release 1.0) | flow logs, runs 022 and 023 |
 | cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 28,713 | 37,995 (queues and line stages kept) | sign-off size; the plan, Sizes |
-| cells (placed, without fill) | | 34,593 (894 hold buffers) | 63,357 (2,560 hold buffers) | `make cell-counts` |
+| cells (placed, without fill) | | 34,071 (372 hold buffers) | 62,934 (2,255 hold buffers) | `make cell-counts` |
 | mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage |
 
@@ -79,12 +81,14 @@ Closed:
   the withdrawn 64x64 macro is dropped from the kit's list by script, and the
   release's netlists, DEFs and GDS hold none (`make rebank-report`).
 - The bench passes all twelve runs on the RTL and on both netlists, with the
-  latency, read-stream and mixed goals met.
+  latency, read-stream and mixed goals met. It checks the round-robin bounds
+  of the TXREQ merge and, since release 1.3, of the snoop merge onto
+  `cl_snp`.
 - Both levels are routed with no violation, filled and merged to GDS, and
   their sign-off runs in the release run end in SIGNOFF PASS.
 - The project's own checks (`make own-checks`) pass on the release layouts:
-  flat setup +36.0 ps and hold +1.8 ps across the hierarchy, insertion at
-  most 527.4 ps and skew 64.5 ps over all 90,887 flops, the layout targets,
+  flat setup +19.2 ps and hold +4.5 ps across the hierarchy, insertion at
+  most 524.7 ps and skew 67.7 ps over all 90,887 flops, the layout targets,
   scan shift through all 36 chains of the top and the slice's four, and the
   four-state reset simulation.
 - The slice's hold budgets follow what the top presents (run 013), which
@@ -96,13 +100,14 @@ Closed:
   global routing timed 130 ps late (run 018, R23). The top's ECO pads only
   the ends that miss its margin and times the ports' hold from the register
   near the mean that is hardest on them (run 020, R21 and R24): its rounds
-  add 531 hold buffers instead of 4,724. The engine holds 9,712 hold buffers
-  (8 x 894 + 2,560) instead of 24,754.
+  add 531 hold buffers instead of 4,724. Every other hold repair of both
+  levels now does the same (run 023). The engine holds 5,231 hold buffers
+  (8 x 372 + 2,255) instead of 24,754 in release 1.0.
 - The nets that cross a slice are buffered at their driving end, which
   cleared the mouth of the row channel (run 018, R22).
 - `make signoff` was run from a clean checkout at 9fc533a (run 015), where it
   reproduced run 012's recorded figures exactly, and at releases 1.0 (run
-  016), 1.1 (run 019) and 1.2 (run 021).
+  016), 1.1 (run 019), 1.2 (run 021) and 1.3 (run 024).
 - `make handoff` writes the views for chip integration from the layouts that
   passed sign-off, and every stage, view and merge is rebuilt by the content
   of its inputs.
@@ -114,50 +119,50 @@ Open:
   the home nodes must answer this engine's reads with CompData (second
   review, R17). The bench run that checks it fails and is listed in
   [signoff/pending](signoff/pending).
-- Global routing of the top leaves 1 track over its adjusted capacity at
-  the first route and 12 at the route after the repair, against 1,367 and
-  1,195 in release 1.0. Every such gcell edge still has free tracks, and
-  detailed routing closes with no violation, but the count is not zero
-  (run 018, R22). Run 022 found why no try removes it: the bands' horizontal
-  layers carry 70 to 85% of what the reserve leaves in their busiest rows,
-  and the router ends its rounds once no edge is short of real tracks, so
-  the count over the reserve is wherever that round leaves it (1 to about
-  100 over the tries of runs 018, 020 and 022). A zero with margin needs
-  fewer horizontal wires in the bands or more tracks, and neither was tried.
-- Hold repair still keeps slack in hand at the slice's stages and at the
-  top's clock tree stage. Padding only failing ends there took a slice from
-  894 hold buffers to 372 (run 020), but new slice views place and route the
-  top anew, and that build was not signed off. The top's 1,782 input-port
-  buffers from its clock tree stage, of which the flat check found 809 spare
-  in release 1.1, are unchanged.
-- The flat hold slack across the hierarchy is +1.8 ps at FF (an input port,
-  `cl_req_payload[1]`), against +6.1 ps in release 1.1: the ECO now pads
-  only to its 5 ps margin as the top's own timing reads it.
-- Survivors of sign-off's mutation check in run 021: two lost resets at the
-  top and an early clock gate in the slice (a snoop arbitration order
-  survived an earlier draw). Each is argued in [tb/README.rst](tb/README.rst);
-  none is proved equivalent.
+- Global routing of the top leaves 43 tracks over its adjusted capacity at
+  the first route and 28 at the route after the repair (1 and 12 in release
+  1.2, 1,367 and 1,195 in release 1.0). Every such gcell edge still has free
+  tracks, and detailed routing closes with no violation, but the count is
+  not zero (runs 018 and 023, R22). Run 022 found why no try removes it: the
+  bands' horizontal layers carry 70 to 85% of what the reserve leaves in
+  their busiest rows, and the router ends its rounds once no edge is short
+  of real tracks, so the count over the reserve is wherever that round
+  leaves it (1 to about 100 over the layouts of runs 018 to 023). A zero
+  with margin needs fewer horizontal wires in the bands or more tracks, and
+  neither was tried.
+- The top's setup slack at sign-off is +12.2 ps, against +31.0 ps in release
+  1.2. Its worst paths run from AHB address inputs through hold buffers that
+  the ECO's first round put on those ports into `u_regs` (run 023).
+- The flat check could spare 348 of a slice's 372 hold buffers (all 315 on
+  input ports, which follow the slice's uniform input hold budget, R19) and
+  687 of the top's 2,255, by the estimate of `make hold-buffers` (run 023).
+- Survivors of sign-off's mutation check in run 024: two lost resets at the
+  top and an early clock gate in the slice. Each is argued in
+  [tb/README.rst](tb/README.rst); none is proved equivalent. The snoop
+  arbitration order that survived an earlier draw is now caught by the
+  bench's snoop merge bound.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
-- The bench's twelve runs take about 46 s (46 s in the slice's run of run 021), over sign-off's 40 s advisory
-  (a note, not a failure).
+- The bench's twelve runs take about 49 s (49 s in the slice's run of run
+  024), over sign-off's 40 s advisory (a note, not a failure).
 - The slice's setup slack fell from +125.2 ps to +89.7 ps with the chain
-  order of run 017. Its worst path (`u_entry.state[4]` to `u_entry.state[141]`,
-  24 cells) has the capturing flop clocked 31.5 ps before the launching one at
-  SS; the release 1.0 layout's path was not kept to compare, so the cause is
-  not traced further.
+  order of run 017, and is +100.8 ps in release 1.3. The worst path of release
+  1.2's layout (`u_entry.state[4]` to `u_entry.state[141]`, 24 cells) had the
+  capturing flop clocked 31.5 ps before the launching one at SS; the release
+  1.0 layout's path was not kept to compare, so the cause is not traced
+  further.
 
 ## Building and testing
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (31 min at 035a7d9, beside a sign-off run) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (32 min at 71e09f3, beside a sign-off run) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
 | `make slice` | the slice from RTL to GDS and its views for the top | about 3 min on 8 threads |
 | `make top` | both levels from RTL to GDS (the slice first) | about 20 min on 8 threads from an empty build |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 2 h 8 min (run 021; 2 h 5 min in run 019) |
-| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | 2 min 44 s after `make signoff` (run 019; not run on release 1.2) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 2 h 28 min (run 024, beside a landing check for 32 min; 2 h 8 min in run 021) |
+| `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | about 3 min after `make signoff` (run 024; 2 min 44 s in run 019) |
 | `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 2 min |
 | `make cell-counts hold-buffers rebank-report` | placed cells by kind, hold buffers by cause, and the rebank note's macro counts and tracker paths, in `build/reports/` | a few minutes |
 
