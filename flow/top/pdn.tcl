@@ -1,4 +1,4 @@
-# sawatch_rnf power grid: rails and M5/M6 straps for the bands, an M7 to M9
+# sawatch_rnf power grid: rails and M3/M6 straps for the bands, an M7 to M9
 # mesh over the whole die, and the slices' M6 supply pins joined to M7.
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -32,8 +32,9 @@ foreach {layer strap} [concat $band_straps $mesh_straps] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+set band_vertical [lindex $band_straps 0]
+add_pdn_connect -grid core -layers [list M2 $band_vertical]
+add_pdn_connect -grid core -layers [list $band_vertical M6]
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6_M7]
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8_M9]

@@ -125,9 +125,21 @@ set pin_spacing 4
 # power grid
 set supply_pin_layer M9
 set rail_width 0.018
+# The bands' rails join their own straps, which join the M7 mesh. The
+# vertical straps are on M3, which a rail reaches through one via. On M5, as
+# before, each strap took a via stack through M3 and M4 at every rail, whose
+# M4 pads closed part of M4 along the strap, and every gcell edge that global
+# routing left over the reserve stood on such a strap. M3 straps are three
+# tracks wide (the least of the kit's widths after one track), so that pins
+# beside them keep their way up; a first try at the kit's power width of
+# seven tracks, every 5.4 um, kept detailed routing at 30 violations beside
+# them. Straps on both layers stand 10.8 um apart, so a rail carries up to
+# 5.4 um of its row's current: the worst drop of the top's own cells, among
+# the RX buffers over slice 6, rose from 4.7 to 11.8 mV, inside the top's
+# share of the drop (14 mV).
 set band_straps {
-  M5 {0.12 0.072 5.4 0.3}
-  M6 {0.288 0.096 5.4 0.513}
+  M3 {0.09 0.054 10.8 0.288}
+  M6 {0.288 0.096 10.8 0.513}
 }
 # Sign-off's IR analysis draws each slice's current from the middle of
 # every M6 supply pin of the slice, so the whole slice's 90 mA enters along
