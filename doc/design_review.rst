@@ -366,3 +366,21 @@ function.
        where padding failing ends alone had failed at -5.2 ps; a version
        that read outputs as sign-off does passed sign-off and failed the
        flat check by 6.0 ps on 18 outputs.
+   * - R25
+     - The top's bands joined their rails to vertical straps on M5 every
+       5.4 um, through a via stack at every rail, and each stack put an M4
+       pad on the row. Along every strap part of M4, the bands' main
+       horizontal layer, was closed, so each strap was a narrow place that
+       every horizontal wire of the band had to pass. All 41 gcell edges that
+       release 1.3's first global route left over the reserve stood on or
+       within 0.2 um of such a strap.
+     - medium
+     - The bands' vertical straps are on M3, which a rail reaches through
+       one via, three tracks wide so that the pins beside them keep their
+       way up, and both band strap layers step 10.8 um.
+     - Top routing (run 025): the first route leaves 16 tracks over the
+       reserve instead of 43 and the route after the repair 7 instead of
+       28, one of the 16 within 0.2 um of a strap, and detailed routing
+       closes with no violation. The rails now reach 5.4 um, and the worst
+       drop of the top's own cells rose from 4.7 to 11.8 mV (1.68%), inside
+       the top's 2% share.

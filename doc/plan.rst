@@ -658,7 +658,12 @@ The 3% static drop of each rail is shared between the levels, since their
 drops add: 1% inside a slice and 2% at the top. The slice uses M1 and M2 rails
 and M5 and M6 straps, with its supply pins on M6. The macros are reached by M5
 straps over their M4 pins. The top has an M7 to M9 mesh joined to the slices'
-M6 straps through via stacks, and is fed from the chip's bump array. We model
+M6 straps through via stacks, and is fed from the chip's bump array. Its bands
+and the row channel have M1 and M2 rails, vertical straps on M3, three tracks wide,
+and M6 straps, each every 10.8 um, joined to the mesh's M7. The vertical straps
+are on M3 rather than M5 because a rail reaches M3 through one via, where a
+stack to M5 puts an M4 pad at every row and closes part of M4, the bands' main
+horizontal layer, along each strap (run 025). We model
 the bumps as 16 um pads on M9 at a 40 um pitch for each rail, with VSS offset
 by half a pitch in both directions. That model is an assumption, stated in
 the integration notes.

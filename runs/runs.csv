@@ -81,3 +81,6 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 023,2d39029,sawatch_rnf,final,12.2,0,5.5,,0,11219,58167
 024,71e09f3,rnf_slice,final,100.8,0,6.1,,0,5823,32399
 024,71e09f3,sawatch_rnf,final,12.2,0,5.5,,0,11219,58167
+025,d5f89f4,sawatch_rnf,global_route,0,0,-8.3,7,,,
+025,d5f89f4,sawatch_rnf,global_route,0,0,-6.8,4,,,
+025,6a22faf,sawatch_rnf,global_route,0,0,-4.7,16,,,

@@ -25,16 +25,16 @@ sawatch_rnf,bench_requests_per_kcycle,1000
 sawatch_rnf,bench_workload_round_trip_cycles,1025
 sawatch_rnf,bench_workload_window_end_ns,3887
 sawatch_rnf,bench_workload_window_start_ns,1612
-sawatch_rnf,cell_area_um2,11219.1
+sawatch_rnf,cell_area_um2,11233.7
 sawatch_rnf,core_area_um2,160233
 sawatch_rnf,die_area_um2,163873
 sawatch_rnf,excepted_endpoints,80
 sawatch_rnf,exceptions,5
-sawatch_rnf,hold_slack_ns,0.005457
+sawatch_rnf,hold_slack_ns,0.005093
 sawatch_rnf,max_delays_ns,11.111
 sawatch_rnf,period_ns,1.111
-sawatch_rnf,power_mw,521.331
-sawatch_rnf,setup_slack_ns,0.012238
+sawatch_rnf,power_mw,521.38
+sawatch_rnf,setup_slack_ns,0.014049
 sawatch_rnf,synth_cells,37995
 sawatch_rnf,timed_endpoints,99783
-sawatch_rnf,wire_length_um,1.51029e+06
+sawatch_rnf,wire_length_um,1.49785e+06
