@@ -47,8 +47,8 @@ The synthesized counts are those of the netlists that the layouts are built
 from, the flat slice and the top with its staging queues and line stages kept
 as modules. The RTL of both levels is unchanged since the layouts of run 012
 (commit 36c7fbc for the slice, 8699f81 for the top). The placed counts are
-taken by ``scripts/cell_counts.tcl`` from the final databases of run 023,
-which the clean run 024 rebuilt unchanged.
+taken by ``scripts/cell_counts.tcl`` from the final databases of the clean
+run 026 (the slice's as in runs 023 and 024).
 
 .. list-table:: Cell counts by level
    :header-rows: 1
@@ -83,29 +83,29 @@ which the clean run 024 rebuilt unchanged.
    * - ``sawatch_rnf``
      - 16,000
      - 37,995
-     - 37,946
+     - 38,044
      - 4,767
-     - 1,987
-     - 2,255
-     - 15,979
-     - 62,934
+     - 2,026
+     - 2,280
+     - 15,098
+     - 62,215
    * - engine
      - 224,000
      - 267,699
-     - 271,282
+     - 271,380
      - 18,143
-     - 3,971
-     - 5,231
-     - 36,875
-     - 335,502
+     - 4,010
+     - 5,256
+     - 35,994
+     - 334,783
 
 No count includes the register files (8 a slice) or, at the top, the slices.
-Fill cells are left out (203,234 in a slice and 953,256 at the top). The clock
+Fill cells are left out (203,234 in a slice and 952,577 at the top). The clock
 tree is every buffer and inverter that drives a clock net, with the clock
 gates that the tree builder cloned (185 at the top). Hold buffers are the
 buffers named by hold repair, and other buffers are the rest that layout added
 (rebuffering, slew and capacitance repair, port buffers). Placed logic holds
-the tie cells that layout adds for each constant pin (498 in a slice, 46 at
+the tie cells that layout adds for each constant pin (498 in a slice, 44 at
 the top). Sign-off counts 32,399 placed cells in the slice, which is our
 figure without the taps.
 
@@ -114,10 +114,10 @@ and places to 50% more. The slice is 10% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
 hold 30,268 of its cells (see the split below), and the remaining 7,744 are
 about half of the 16,000 estimated for the whole top. Layout adds 19% to the
-slice and 66% to the top. At the top most of that is buffering of the
-long band buses (3,985 slew repair, 8,548 rebuffer and 1,833 crossing
-buffers) and hold repair, whose 2,255 buffers came mostly with the clock
-tree stage (1,614 on input ports) and 524 with the ECO rounds (run 023;
+slice and 64% to the top. At the top most of that is buffering of the
+long band buses (4,300 slew repair, 7,303 rebuffer and 1,833 crossing
+buffers) and hold repair, whose 2,280 buffers came mostly with the clock
+tree stage (1,728 on input ports) and 541 with the ECO rounds (run 026;
 4,724 in release 1.1).
 
 The split by unit comes from a synthesis of the same RTL with the same

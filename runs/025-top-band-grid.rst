@@ -128,8 +128,12 @@ of 2.7 um, over the thinner M3 straps and up to 5.4 um of them to an M6 strap,
 and the RX data buffers at slice 6's north edge, under the ``chi_rxdat``
 ports, which drive the RX lines down to slices 2 and 6, stand where the band's
 cells draw the most. Their drop is now the engine's worst, with 0.32 points of the top's
-share left. Straps every 5.4 um would halve the rails' reach; that layout was
-not built.
+share left. M3 straps every 5.4 um would halve the rails' reach. A layout
+built so after this run (M3 every 5.4 um, M6 every 10.8 um, from commit
+f95d9a5 with only that setting changed) left 13 and 8 tracks over the
+reserve, and its detailed routing and all three ECO rounds ended with one
+short on M2, with setup at -4.4 ps in the flow's final timing; its drop was
+not read, and it was not kept.
 
 .. image:: ../doc/images/drop_024.png
 

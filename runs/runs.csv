@@ -84,3 +84,7 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 025,d5f89f4,sawatch_rnf,global_route,0,0,-8.3,7,,,
 025,d5f89f4,sawatch_rnf,global_route,0,0,-6.8,4,,,
 025,6a22faf,sawatch_rnf,global_route,0,0,-4.7,16,,,
+025,f95d9a5,sawatch_rnf,global_route,0,0,-11.5,13,,,
+026,f95d9a5,rnf_slice,final,100.8,0,6.1,,0,5823,32399
+026,f95d9a5,sawatch_rnf,global_route,0,0,-4.7,16,,,
+026,f95d9a5,sawatch_rnf,final,14.0,0,5.1,,0,11234,57448
