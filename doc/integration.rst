@@ -192,10 +192,10 @@ strap of the pad's net under each pad, 980 a rail, and sign-off reads them from
 ``signoff/sawatch_rnf.power.toml``.
 
 The drops were computed with the power of the sustained workload at TT,
-63.1 mW for each slice and 522 mW for the engine, about 750 mA from 0.7 V
-or 8.2 mA a bump on average (run 019).
+63.0 mW for each slice and 521 mW for the engine, about 745 mA from 0.7 V
+or 8.2 mA a bump on average (run 026, release 1.4).
 
-.. list-table:: Static drop, run 019
+.. list-table:: Static drop, run 026
    :header-rows: 1
 
    * - rail
@@ -204,15 +204,19 @@ or 8.2 mA a bump on average (run 019).
      - sum
      - left of 3%
    * - VDD
-     - 1.57% (11.0 mV at ``u_slice4``)
+     - 1.68% (11.8 mV at an RX buffer of the top over ``u_slice6``)
      - 0.89% (6.2 mV at ``u_trk_b0_hi``)
-     - 2.46%
-     - 0.54% (3.8 mV)
+     - 2.57%
+     - 0.43% (3.0 mV)
    * - VSS
-     - 1.40% (9.8 mV at ``u_slice2``)
-     - 0.87% (6.1 mV at ``u_trk_b1_hi``)
-     - 2.27%
-     - 0.73% (5.1 mV)
+     - 1.58% (11.0 mV at an RX buffer of the top over ``u_slice6``)
+     - 0.87% (6.1 mV at ``u_trk_b0_hi``)
+     - 2.45%
+     - 0.55% (3.9 mV)
+
+Inside the slices the top's drop is at most 1.57% on VDD and 1.39% on VSS,
+where each slice's current enters (11.0 mV at ``u_slice4`` and 9.8 mV at
+``u_slice2``).
 
 The sum adds the two worst points, which lie in different places, so it is an
 upper bound on the engine's share. The rest of the 3% is left to the chip for
