@@ -142,7 +142,7 @@ not read, and it was not kept.
 The drop maps (release 1.3 above, layout 3 below; sign-off's VDD voltages,
 slices outlined, blue 0 and red 2%) come from ``scripts/heat_map.py``. The
 release's drop was read again by sign-off's power and IR checks on the
-rebuilt release top, with the slice's sign-off run of this session.
+rebuilt release top, with a new sign-off run of the same slice.
 
 Sign-off
 --------
