@@ -183,14 +183,17 @@ module rnf_entry (
   assign line_select      = {{(ENTRIES-1){1'b0}}, delivered_line_valid} << delivered_line_entry;
   assign delivered_select = {{(ENTRIES-1){1'b0}}, delivered_rsp_valid} << delivered_rsp_entry;
 
-  // Freeing, one entry a cycle
+  // Freeing, one entry a cycle, in round robin
   wire any_done;
 
-  rnf_first_entry u_done_entry (
-    .request (done),
-    .first   (free_pick),
-    .index   (free_pick_index),
-    .any     (any_done)
+  rnf_entry_arbiter u_done_entry (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (done),
+    .advance     (any_done),
+    .grant       (free_pick),
+    .grant_index (free_pick_index),
+    .grant_valid (any_done)
   );
 
   always @(posedge clk) begin

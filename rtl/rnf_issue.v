@@ -71,16 +71,20 @@ module rnf_issue (
     end
   end
 
-  // Tracker reads, the reissue register before entries waiting to issue
-  rnf_first_entry u_read_pick (
-    .request (issue_request),
-    .first   (pick),
-    .index   (pick_index),
-    .any     (pick_valid)
+  // Tracker reads, the reissue register before entries waiting to issue, and those in round robin
+  wire credit_ready = credit != 3'd0;
+
+  rnf_entry_arbiter u_read_pick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (issue_request),
+    .advance     (pick_valid & launch_waiting),
+    .grant       (pick),
+    .grant_index (pick_index),
+    .grant_valid (pick_valid)
   );
 
   // The select of a waiting entry needs no OR of all requests: its own pick bit says that one exists.
-  wire credit_ready = credit != 3'd0;
 
   assign launch         = (reissue_valid | pick_valid) & credit_ready;
   assign launch_waiting = ~reissue_valid & credit_ready;

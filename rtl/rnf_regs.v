@@ -5,6 +5,7 @@
 module rnf_regs (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_edge_n,
   input  wire        live,
 
   input  wire        ahb_hsel,
@@ -106,7 +107,9 @@ module rnf_regs (
   // count only while rst_n is high, so their unknown value at power-up never
   // reaches the port. In the cycle after the second of those edges no
   // register has seen the release yet, so a transfer captured at the first
-  // is held there by the released reset itself, past the ready register.
+  // is held there past the ready register, by rst_edge_n: released with
+  // rst_n but asserted only at a clock edge, so the port changes only just
+  // after an edge.
   always @(posedge clk) begin
     early <= capture & !live;
     earlier <= early;
@@ -117,7 +120,7 @@ module rnf_regs (
   end
 
   assign waiting_next = (capture & !live) | (rst_n & !live & (early | earlier));
-  assign held = rst_n & release_hold;
+  assign held = rst_edge_n & release_hold;
   assign resume = waiting & live;
   assign data_next = (capture & live & listed) | (resume & legal);
   assign error_next = (capture & live & !listed) | (resume & !legal);

@@ -506,12 +506,15 @@ module rnf_slice (
   wire        response_send;
   reg  [2:0]  response_credit;
 
-  // Lowest entry first: an entry is in this lane once per response, so none waits for long.
-  rnf_first_entry u_response_pick (
-    .request (response_request),
-    .first   (response_pick),
-    .index   (response_index),
-    .any     (response_any)
+  // Round robin, so that entries refilled after they are freed can't hold back a response that waits.
+  rnf_entry_arbiter u_response_pick (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .request     (response_request),
+    .advance     (response_send),
+    .grant       (response_pick),
+    .grant_index (response_index),
+    .grant_valid (response_any)
   );
 
   assign response_send  = response_any & (response_credit != 3'd0);
@@ -561,13 +564,17 @@ module rnf_slice (
   reg  [6:0]  ack_srcid_q;
   reg  [3:0]  ack_qos_q;
 
-  rnf_first_entry u_ack_pick (
-    .request (ack_request),
-    .first   (ack_pick),
+  // Round robin, as in the response lane
+  rnf_entry_arbiter u_ack_pick (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .request     (ack_request),
+    .advance     (ack_send),
+    .grant       (ack_pick),
     /* verilator lint_off PINCONNECTEMPTY */
-    .index   (),
+    .grant_index (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .any     (ack_any)
+    .grant_valid (ack_any)
   );
 
   assign ack_send  = ack_any & (ack_credit != 3'd0);

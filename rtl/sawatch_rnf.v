@@ -71,7 +71,8 @@ module sawatch_rnf (
   output wire [58:0]  chi_txrsp_flit,
   input  wire         chi_txrsp_lcrdv,
 
-  // the receive registers are never clock gated, so no flitpend is used
+  // no flitpend is used: the receive payload registers load through clock
+  // gates enabled by the flit's own flitv, which meets timing
   // verilator lint_off UNUSEDSIGNAL
   input  wire         chi_rxrsp_flitpend,
   // verilator lint_on UNUSEDSIGNAL
@@ -110,13 +111,15 @@ module sawatch_rnf (
 
   // Reset
   wire       top_rst_n;
+  wire       top_rst_edge_n;
   reg  [7:0] slice_rst_n;
   reg        live;
 
   rnf_sync u_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_sync_n (top_rst_n)
+    .rst_sync_n (top_rst_n),
+    .rst_edge_n (top_rst_edge_n)
   );
 
   // Each slice takes its reset from its own register, placed at the slice,
@@ -462,6 +465,7 @@ module sawatch_rnf (
   rnf_regs u_regs (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .rst_edge_n      (top_rst_edge_n),
     .live            (live),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),

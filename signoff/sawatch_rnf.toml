@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin; it reaches only the two-stage synchronizer rnf_sync"
+reason = "asynchronous reset pin; it reaches only the first stages of the two two-stage synchronizers in rnf_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -72,7 +72,7 @@ reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] is read, and 
 [[allow]]
 what = "unread_input"
 names = ["chi_rxdat_flitpend", "chi_rxrsp_flitpend", "chi_rxsnp_flitpend"]
-reason = "the receive registers are never clock gated, so the early flit indication is not needed"
+reason = "the RSP, DAT and SNP payload registers load through clock gates enabled by the flit's own FLITV, which meets timing, so the early flit indication is not needed"
 
 [[allow]]
 what = "unread_input"
