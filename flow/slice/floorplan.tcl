@@ -1,4 +1,4 @@
-# rnf_slice floorplan: outline from the synthesized area, macro columns on
+# rnf_slice floorplan: outline from the sizing area, macro columns on
 # the side edges, pins by edge, rows and taps.
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -54,7 +54,7 @@ if {[llength $macros] != $placed_count} {
 # outline: the core area from utilization, the shape from the top's outline
 # (width = height + top_aspect_offset, the same for core and die), never
 # lower than the macro columns
-set core_area [expr {$synthesized_area / $utilization_start}]
+set core_area [expr {$sizing_area / $utilization_start}]
 set core_height [expr {(sqrt($top_aspect_offset ** 2 + 4 * $core_area) - $top_aspect_offset) / 2}]
 set core_height [expr {max($column_height, $core_height)}]
 set rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
@@ -68,8 +68,8 @@ set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set sites_per_strap [expr {round($strap_pitch / $site_width)}]
 set sites [expr {max(1, round(double($sites) / $sites_per_strap)) * $sites_per_strap}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: synthesized area %.1f um2, core %.3f x %.3f um (%d rows, %d sites), %.1f%% of the core" \
-  $synthesized_area $core_width $core_height $rows $sites [expr {100.0 * $synthesized_area / $core_width / $core_height}]]
+puts [format "floorplan: sized for %.1f um2, synthesized area %.1f um2, core %.3f x %.3f um (%d rows, %d sites), %.1f%% of the core" \
+  $sizing_area $synthesized_area $core_width $core_height $rows $sites [expr {100.0 * $synthesized_area / $core_width / $core_height}]]
 
 set core_llx $core_margin
 set core_lly $core_margin

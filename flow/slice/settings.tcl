@@ -15,6 +15,12 @@ set routed_utilization 0.54
 set routed_growth 1.204
 set utilization_start [expr {$routed_utilization / $routed_growth}]
 
+# The outline follows from the synthesized area of the frozen RTL (6,260.3
+# um2), not from the netlist at hand. Chip integration has that outline and
+# the top is built around it, so a later RTL change moves the utilization
+# instead, within the point that the floorplan targets allow.
+set sizing_area 6260.3
+
 # Each side edge holds a tracker bank (2 x 16.8 um) and two read-data
 # quarters (2 x 33.6 um), 100.8 um in all, so the core is at least that tall.
 # The read-data quarters are stacked up from the south edge next to ret_out_,
