@@ -27,8 +27,9 @@ Conventions
   request is for one whole 64-byte line, so CHI addresses leave the engine
   with bits [5:0] at zero and with Size 6.
 * Reserved fields are driven 0 and ignored on input.
-* A transaction ID (TxnID) is ``{slice[2:0], entry[5:0]}`` in bits [8:0] of
-  the 12-bit CHI field. Bits [11:9] are 0.
+* The transaction ID (TxnID) of a request that the engine sends is
+  ``{slice[2:0], entry[5:0]}`` in bits [8:0] of the 12-bit CHI field. Bits
+  [11:9] are 0.
 
 Address hashes
 --------------
@@ -524,11 +525,13 @@ CHI request-node port (``chi_``)
      - 1
      -
 
-The ``chi_rx*_flitpend`` inputs are not used, because the engine's receive
-registers are never clock gated. Of the received flits, the engine ignores
-QoS, TgtID and TxnID bits [11:9], and also a data flit's SrcID, CCID and
-DataID bit 0 and a response's FwdState. The engine drives ``chi_txreq_flitpend`` and
-``chi_txrsp_flitpend`` high whenever its transmit link is running.
+The ``chi_rx*_flitpend`` inputs are not used. The RXRSP, RXDAT and RXSNP
+payload registers are clock gated by the flit's own ``chi_rx*_flitv``. The
+engine ignores the QoS of every received flit, the TgtID and TxnID bits [11:9]
+of RSP and DAT flits, a data flit's SrcID, CCID and DataID bit 0, and a
+response's FwdState. A snoop's TxnID is kept whole and returned in its
+response. ``chi_txreq_flitpend`` and ``chi_txrsp_flitpend`` are high from the
+cycle after the transmit link starts to run.
 
 Flit fields follow CHI Issue E widths with 7-bit node IDs. Fields that the
 engine does not use are left out, so the flits are packed as follows.
@@ -611,8 +614,8 @@ The engine sends only CompAck, SnpResp and SnpRespFwded. In a CompAck, TgtID is
 the HomeNID of the line's CompData (or the SrcID of the Comp), TxnID is that
 message's DBID, SrcID is ``NODE.node_id`` and Opcode is 0x2. In a SnpResp or
 SnpRespFwded, TgtID and TxnID are the snoop's SrcID and TxnID, SrcID is
-``NODE.node_id``, and Resp and FwdState are the cluster's. Every other field,
-QoS included, is 0.
+``NODE.node_id``, and Resp and FwdState are the cluster's. In all three, QoS is
+``NODE.qos`` and every other field is 0.
 
 .. list-table:: DAT flit (318 bits)
    :header-rows: 1
@@ -721,19 +724,25 @@ Read data
 CompData beats may come from the home node or straight from memory. Each beat
 is written to the slice's read-data buffer when it arrives. When both beats
 of a line are in, the line queues for return, and the two beats go to the
-cluster back to back. After the cluster has taken beat 1, the engine sends
-CompAck to the CompData's HomeNID with TxnID equal to its DBID, and then frees
-the entry.
+cluster back to back. After the cluster has taken beat 1, the engine queues
+CompAck for TXRSP, to the CompData's HomeNID with TxnID equal to its DBID, and
+then frees the entry. While TXRSP is short of link credits, a CompAck flit can
+therefore leave after its entry has been reused and after a colliding request
+has been issued.
 
 Memory round trip. We define the memory round trip as the one the cluster
 sees: from the ``cl_req`` handshake to the transfer of beat 1 on ``cl_rdat``.
 An entry lives a few cycles longer (the CompAck and the credit back to the
 ingress). With 512 entries, one line every two cycles needs entry lifetimes of
-at most 1,024 cycles. The engine's own share of the round trip is the six-cycle
-request latency plus the return path from the first CompData beat to beat 1
-on ``cl_rdat`` (16 cycles in all), so a fabric latency (TXREQ flit to first
-CompData beat) of 1,008 cycles gives a 1,024-cycle round trip. The workload measures the
-round trip and reports it.
+at most 1,024 cycles. Without contention, the engine's own share of the round
+trip is the six-cycle request latency plus the return path from the first
+CompData beat to beat 1 on ``cl_rdat`` (16 cycles in all), so a fabric latency
+(TXREQ flit to first CompData beat) of 1,008 cycles gives a 1,024-cycle round
+trip. In the sustained read stream the engine's share grows to about 30
+cycles. A fabric latency of about 994 cycles then gives the 1,024-cycle round
+trip and 993 beats per 1,000 cycles, while 1,008 cycles gives about 1,038
+cycles and 977 beats per 1,000 cycles. The workload measures the round trip
+and reports it.
 
 Dataless requests and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,9 +751,9 @@ Each response that the fabric sends for a dataless request or a write (Comp,
 DBIDResp, CompDBIDResp) is passed to the cluster on ``cl_rdat_rsp`` with the
 request's tag. A CleanUnique or MakeUnique entry then sends CompAck to the
 Comp's SrcID with TxnID equal to its DBID after the cluster has taken the Comp.
-An entry is freed when every response it expects has been taken by the cluster
-and its CompAck, if any, is sent. A write expects either CompDBIDResp, or both
-DBIDResp and Comp.
+An entry is freed once every response it expects has been taken by the
+cluster and its CompAck, if any, is queued for TXRSP, as for a read. A write
+expects either CompDBIDResp, or both DBIDResp and Comp.
 
 Retries and protocol credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,7 +763,11 @@ retry. The entry keeps the RetryAck's SrcID and PCrdType. PCrdGrants are
 counted in a credit pool by (SrcID, PCrdType) key, whether or not a RetryAck
 with that key has arrived yet. An entry in retry takes one credit of its key
 from the pool when one is there, and is then reissued to that SrcID with
-AllowRetry 0 and the PCrdType. Every grant is used by exactly one entry. When
+AllowRetry 0 and the PCrdType. A slice asks the pool about one of its entries
+in retry at a time, round-robin, and asks nothing while its last reissue waits
+for TXREQ. A question takes about 12 cycles, or up to 20 while other slices
+ask. A grant in the pool therefore waits for at most one question for each
+entry of its slice in retry. Every grant is used by exactly one entry. When
 several entries wait on one key, which of them gets a grant is free. The pool
 never stalls RXRSP. It holds 16 keys, with up to 511 unclaimed grants each;
 the integration notes state what the system must keep within that. A grant
@@ -801,10 +814,16 @@ one slice hash keep the fabric's order. The slices' forwarded snoops are
 merged onto ``cl_snp`` round-robin, so while one slice has a forwarded snoop
 waiting for ``cl_snp``, no other slice sends two.
 
+A snoop that is forwarded when it arrives reaches ``cl_snp`` seven cycles after
+its RXSNP flit, whatever entries it meets, while its slice holds a snoop credit
+and ``cl_snp`` is free. A deferred snoop reaches ``cl_snp`` at most two cycles
+after the CompAck flit of the last entry that deferred it, while TXRSP has
+credits.
+
 A slice holds its line returns while a snoop that it forwarded has not yet
 been taken on ``cl_snp``. So every forwarded snoop briefly holds that slice's
 returns, even for a line that no entry holds. In a read stream at full rate
-this costs about one beat for each such snoop.
+this costs at most about one beat for each such snoop.
 
 For the cluster, the outcome is: a line's data and the snoops to that line are
 seen in the order in which the home node ordered them.
@@ -839,6 +858,11 @@ Requests that meet
        to issue in the same cycle in one slice
      - the reissue goes first; the new request is issued later; the order of
        the two flits is free
+   * - entries of one slice that wait at the same time to issue their request,
+       to pass a response to the cluster on ``cl_rdat_rsp``, or to send CompAck
+     - round-robin over the slice's 64 entries, in two levels of eight, after
+       any reissue as above; order free, but no entry waits for more than 63
+       grants to other entries of its slice
    * - requests of different slices ready in the same cycle
      - round-robin at the TXREQ merge; order free
    * - lines of different slices ready to return in the same cycle
@@ -881,9 +905,10 @@ The engine raises ``chi_rxlinkactiveack`` one or two cycles after it first
 samples ``chi_rxlinkactivereq`` high (the request is registered at the port),
 never before the reset table allows, and then grants 15 credits on RXRSP and on RXDAT
 and 8 on RXSNP, at most one a cycle on each channel. RXRSP and RXDAT are
-never stalled, so each of their flits is followed by a new credit within a few
-cycles. An RXSNP credit is given back when a snoop slot is freed. The engine
-never deactivates its links, and the link partner must not deactivate its own:
+never stalled, so each of their flits is followed by a new credit within three
+cycles of the flit, or of the channel's previous credit if that is later. An
+RXSNP credit is given back when a snoop slot is freed. The engine never
+deactivates its links, and the link partner must not deactivate its own:
 the link is reset only with ``rst_n`` (below).
 
 Registers
@@ -932,6 +957,13 @@ Bits not listed read 0 and ignore writes. NODE and HNMAP must be written
 before traffic starts. A write to them takes effect for flits built after it,
 and the engine does not track which flits used the old values.
 
+A read of STATUS, ERROR or OCCUPANCY returns the value at one of the edges
+from three before its address phase to its data phase. An error shows in
+ERROR within 12 cycles of its message. A write of 1 to an ERROR bit never
+clears an error whose message arrives at or after the edge at which the write
+completes. For a message that arrives in the eight cycles before that edge,
+the error may or may not survive the write.
+
 Reset
 -----
 
@@ -973,7 +1005,8 @@ Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is high.
    * - ``chi_txlinkactivereq``
      - high just after edge 3
    * - ``chi_rxlinkactiveack``
-     - high just after edge 3 at the earliest, and never before the edge
+     - high just after edge 3 if ``chi_rxlinkactivereq`` is high from reset,
+       otherwise just after edge 3 at the earliest and never before the edge
        after ``chi_rxlinkactivereq`` is seen high
    * - ``ahb`` address phase
      - taken at any edge, also during reset; see below
@@ -984,9 +1017,10 @@ requires, and captures an address phase at any edge at which ``ahb_hsel``,
 captured while the engine is still in reset (edges up to 3) gets wait states:
 ``ahb_hreadyout`` is low from just after the capture until the data phase
 completes at edge 4 at the earliest. A transfer whose address phase is at edge
-0, 1, 2 or 3 therefore completes at edge 4, and one at edge 4 or later has no
-wait state. A write so delayed takes effect and a read returns the register's
-reset value.
+0, 1, 2 or 3 therefore completes at edge 4. If it gets the ERROR response,
+the response has its first cycle at edge 4 and completes at edge 5. A
+transfer whose address phase is at edge 4 or later has no wait state. A
+write so delayed takes effect and a read returns the register's reset value.
 
 Protocol model results
 ----------------------

@@ -747,10 +747,12 @@ in flight is the arrival rate times the time each one stays. With 512 entries
 and half a line a cycle, an entry may live 512 / 0.5 = 1,024 cycles. The
 specification defines the memory round trip as the one the cluster sees, from
 the ``cl_req`` handshake to the transfer of beat 1. An entry lives a few
-cycles longer (the CompAck and the credit back to the ingress), and the engine
-itself takes 16 cycles (the six-cycle request latency plus the return path),
-so a fabric latency of 1,008 cycles from TXREQ flit to first CompData beat
-gives a round trip of 1,024 cycles.
+cycles longer (the CompAck and the credit back to the ingress). Without
+contention the engine itself takes 16 cycles (the six-cycle request latency
+plus the return path), so a fabric latency of 1,008 cycles from TXREQ flit to
+first CompData beat gives a round trip of 1,024 cycles. At full rate the
+engine's share grows to about 30 cycles, and a fabric latency of about 994
+cycles gives the 1,024-cycle round trip.
 
 The sustained workload is a read stream spread evenly over the slices at that
 round trip. With random addresses one slice fills first and blocks the
