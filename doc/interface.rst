@@ -804,8 +804,9 @@ The decision is taken again every cycle while a snoop is deferred, and the
 snoop is forwarded in the first cycle in which no entry with its line hash is
 in a deferring state. Several entries may match (a chain of requests to one
 line, or colliding lines): the snoop is deferred if any of them defers. A
-deferred snoop always ends without help from the fabric, since it waits only
-for ``cl_rdat`` or ``cl_rdat_rsp`` transfers and a CompAck. A slice decides one
+deferred snoop always ends without a message from the home nodes, since it
+waits only for ``cl_rdat`` or ``cl_rdat_rsp`` transfers and a CompAck, which
+needs only TXRSP link credits. A slice decides one
 snoop at a time, so later snoops to the same slice wait behind a deferred one.
 Snoops to different slices may reach the cluster in an order other than the
 fabric's: the top sends the oldest waiting snoop whose slice can take one, so

@@ -390,8 +390,8 @@ read-data buffer at the word ``{entry, beat}``. When both beats are in, the
 line joins the slice's return queue, and the slice sends both beats to the
 top's staging queue in consecutive cycles once it holds two credits. The top
 sends a line to ``cl_rdat`` only when both beats are staged, and reports the
-transfer of beat 1 back to the slice, which then sends CompAck and frees the
-entry.
+transfer of beat 1 back to the slice, which then queues CompAck for TXRSP and
+frees the entry.
 
 Snoops enter one of eight slots at the top and go to the slice of their slice
 hash. The slice decides in one cycle, against the registered state of all 64
