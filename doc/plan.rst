@@ -390,8 +390,8 @@ read-data buffer at the word ``{entry, beat}``. When both beats are in, the
 line joins the slice's return queue, and the slice sends both beats to the
 top's staging queue in consecutive cycles once it holds two credits. The top
 sends a line to ``cl_rdat`` only when both beats are staged, and reports the
-transfer of beat 1 back to the slice, which then sends CompAck and frees the
-entry.
+transfer of beat 1 back to the slice, which then queues CompAck for TXRSP and
+frees the entry.
 
 Snoops enter one of eight slots at the top and go to the slice of their slice
 hash. The slice decides in one cycle, against the registered state of all 64
@@ -747,10 +747,12 @@ in flight is the arrival rate times the time each one stays. With 512 entries
 and half a line a cycle, an entry may live 512 / 0.5 = 1,024 cycles. The
 specification defines the memory round trip as the one the cluster sees, from
 the ``cl_req`` handshake to the transfer of beat 1. An entry lives a few
-cycles longer (the CompAck and the credit back to the ingress), and the engine
-itself takes 16 cycles (the six-cycle request latency plus the return path),
-so a fabric latency of 1,008 cycles from TXREQ flit to first CompData beat
-gives a round trip of 1,024 cycles.
+cycles longer (the CompAck and the credit back to the ingress). Without
+contention the engine itself takes 16 cycles (the six-cycle request latency
+plus the return path), so a fabric latency of 1,008 cycles from TXREQ flit to
+first CompData beat gives a round trip of 1,024 cycles. At full rate the
+engine's share grows to about 30 cycles, and a fabric latency of about 994
+cycles gives the 1,024-cycle round trip.
 
 The sustained workload is a read stream spread evenly over the slices at that
 round trip. With random addresses one slice fills first and blocks the
