@@ -81,6 +81,8 @@ module rnf_fabric
   bit withhold_txreq;
   int txreq_tokens;
   bit withhold_txrsp;
+  int txreq_credit_limit;
+  int txrsp_credit_limit;
   bit link_enable;
   bit scripted;
   int txack_delay;
@@ -205,6 +207,8 @@ module rnf_fabric
     withhold_txreq = 0;
     txreq_tokens = -1;
     withhold_txrsp = 0;
+    txreq_credit_limit = 15;
+    txrsp_credit_limit = 15;
     link_enable = 1;
     txack_delay = 1;
     engine_node_id = 7'h01;
@@ -708,12 +712,15 @@ module rnf_fabric
       if (txrsp_lcrdv_q) txrsp_credits++;
       txreq_lcrdv_q <= 0;
       txrsp_lcrdv_q <= 0;
-      // A test may ration TXREQ credits, one grant for each token it hands over.
-      if (running && !withhold_txreq && txreq_tokens != 0 && txreq_credits < 15 && rng.chance(txreq_credit_percent)) begin
+      // A test may ration TXREQ credits, one grant for each token it hands over, and may keep
+      // the engine's stock of either channel below the 15 that the link allows.
+      if (running && !withhold_txreq && txreq_tokens != 0 && txreq_credits < txreq_credit_limit &&
+          rng.chance(txreq_credit_percent)) begin
         txreq_lcrdv_q <= 1;
         if (txreq_tokens > 0) txreq_tokens--;
       end
-      if (running && !withhold_txrsp && txrsp_credits < 15 && rng.chance(txrsp_credit_percent)) txrsp_lcrdv_q <= 1;
+      if (running && !withhold_txrsp && txrsp_credits < txrsp_credit_limit && rng.chance(txrsp_credit_percent))
+        txrsp_lcrdv_q <= 1;
 
       // credits from the engine
       if (rxrsp_lcrdv === 1'b1) take_credit("RXRSP", 15, rsp_credits, rsp_granted, rsp_sent, rsp_send_time);

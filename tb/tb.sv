@@ -356,6 +356,12 @@ module tb;
   // cycles between snoops taken in the snoop turns
   localparam int SNOOP_TURN_GAP = 8;
 
+  // A slice picks among its 64 entries round-robin, in two levels of eight. While one entry
+  // waits, every other group is granted at most once between two grants of its group, and
+  // its group at most seven times to other members, so it is passed over 7 + 8 * 7 = 63
+  // times at most.
+  localparam int PASS_LIMIT = 63;
+
   // reset
   task automatic assert_reset(input real fraction);
     @(posedge clk);
@@ -574,6 +580,67 @@ module tb;
       if (slice == snoop_turn_slice) snoop_turn_slice = -1;
     end
   end
+
+  // While edge_watch is set, every change of a control output is logged, and each must come
+  // within EDGE_WINDOW periods of the rising edge before it. The RTL has no delays, so a change
+  // that an edge causes has that edge's own time.
+  localparam real EDGE_WINDOW = 0.1;
+  bit edge_watch = 1'b0;
+  realtime rise_times[$];
+  realtime change_times[$];
+  string change_names[$];
+
+  wire [15:0] control_outputs = {cl_req_ready, cl_snprsp_ready, cl_rdat_valid, cl_rdat_rsp_valid, cl_snp_valid,
+                                 chi_txlinkactivereq, chi_rxlinkactiveack, chi_txreq_flitpend, chi_txreq_flitv,
+                                 chi_txrsp_flitpend, chi_txrsp_flitv, chi_rxrsp_lcrdv, chi_rxdat_lcrdv,
+                                 chi_rxsnp_lcrdv, ahb_hreadyout, ahb_hresp};
+  logic [15:0] control_seen;
+
+  always @(posedge clk) if (edge_watch) rise_times.push_back($realtime);
+
+  always @(control_outputs) begin
+    if (edge_watch) begin
+      string names;
+      names = "";
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (control_outputs[bit_index] !== control_seen[bit_index]) names = {names, " ", control_name(bit_index)};
+      end
+      change_times.push_back($realtime);
+      change_names.push_back(names);
+    end
+    control_seen = control_outputs;
+  end
+
+  function automatic string control_name(input int bit_index);
+    string names[16] = '{"ahb_hresp", "ahb_hreadyout", "chi_rxsnp_lcrdv", "chi_rxdat_lcrdv", "chi_rxrsp_lcrdv",
+                         "chi_txrsp_flitv", "chi_txrsp_flitpend", "chi_txreq_flitv", "chi_txreq_flitpend",
+                         "chi_rxlinkactiveack", "chi_txlinkactivereq", "cl_snp_valid", "cl_rdat_rsp_valid",
+                         "cl_rdat_valid", "cl_snprsp_ready", "cl_req_ready"};
+    return names[bit_index];
+  endfunction
+
+  // Starts the log at a rising edge, which it takes as its first.
+  task automatic watch_edges();
+    @(posedge clk);
+    rise_times.delete();
+    change_times.delete();
+    change_names.delete();
+    rise_times.push_back($realtime);
+    edge_watch = 1;
+  endtask
+
+  task automatic check_edges(input string name);
+    edge_watch = 0;
+    foreach (change_times[change]) begin
+      realtime since = -1.0;
+      foreach (rise_times[rise]) begin
+        if (rise_times[rise] <= change_times[change] + 1.0e-6) since = change_times[change] - rise_times[rise];
+      end
+      if (since < 0.0 || since > EDGE_WINDOW * period_ns)
+        fail($sformatf("%s:%s changed at %0.3f ns, %0.3f ns after the last rising edge of clk", name,
+                       change_names[change], change_times[change], since));
+    end
+  endtask
 
   // Sets the fabric's latency so that an uncontended read has the given round trip, from
   // one probe read, and returns the engine's own share.
@@ -1209,6 +1276,9 @@ module tb;
     $display("back-pressure run: %0d requests, %0d beats, %0d responses, %0d snoops", scoreboard.accepted_count,
              scoreboard.read_beat_count, scoreboard.response_count, scoreboard.snoop_forward_count);
     txreq_turns();
+    response_passed_over();
+    compack_passed_over();
+    request_passed_over();
   endtask
 
   // Three reads of every slice wait at the TXREQ merge, and then the link credits come one at a
@@ -1245,6 +1315,244 @@ module tb;
     fabric.txreq_tokens = -1;
     wait_idle(2000);
     $display("TXREQ turns: %0d flits, %0d from each slice", turn_sent.sum(), TURN_ROUNDS);
+  endtask
+
+  // How often a request of a slice was passed over: by requests of the slice that started
+  // after it and ended first. One that has not ended (-1) is passed by every later one that has.
+  function automatic int passed_by(input int starts[$], input int ends[$], input int index);
+    int count = 0;
+    foreach (starts[other]) begin
+      if (starts[other] > starts[index] && ends[other] >= 0 && (ends[index] < 0 || ends[other] < ends[index]))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // the request passed over most often, and how often
+  function automatic int passed_over(input int starts[$], input int ends[$], output int worst);
+    int most = -1;
+    worst = -1;
+    foreach (starts[index]) begin
+      int count;
+      if (starts[index] < 0) continue;
+      count = passed_by(starts, ends, index);
+      if (count > most) begin
+        most = count;
+        worst = index;
+      end
+    end
+    return most;
+  endfunction
+
+  // Dataless requests and writes of slice 4 whose responses wait on cl_rdat_rsp_ready, 38 of
+  // them and then one more (A). The cluster then takes a response every other cycle while new
+  // requests refill the entries freed below A's.
+  task automatic response_passed_over();
+    localparam int AHEAD = 38;
+    localparam int GIVE_UP = 1000;
+    // At most the 38 ahead and 63 later responses go first, at one transfer in two cycles, and
+    // the return path adds a few cycles.
+    localparam int DELIVERY_LIMIT = 2 * (AHEAD + PASS_LIMIT + 1) + 40;
+    bit [41:0] base = rng.line();
+    bit [41:0] lines[$];
+    bit [41:0] first;
+    int arrived[$];
+    int delivered[$];
+    int start;
+    int worst;
+    int most;
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.split_write_percent = 0;
+    scoreboard.forget_histories();
+    cluster.rsp_stop = 1;
+    for (int index = 0; index < AHEAD; index++) begin
+      lines.push_back(spread_line(base, 8 * index + 4));
+      cluster.push(4'(7 + rng.below(9)), lines[index]);
+    end
+    foreach (lines[index]) wait_line(lines[index], 0, AT_COMP_IN, 400, "responses ahead of A");
+    first = spread_line(base, 8 * AHEAD + 4);
+    lines.push_back(first);
+    cluster.push(4'(7 + rng.below(9)), first);
+    wait_line(first, 0, AT_COMP_IN, 200, "response A");
+    repeat (10) @(posedge clk);
+
+    // ready every other cycle, and a new request as soon as the last is taken
+    start = cycle;
+    while (line_time(first, 0, AT_COMP_OUT) < 0 && cycle - start < GIVE_UP) begin
+      if (cluster.waiting() < 2) begin
+        lines.push_back(spread_line(base, 8 * lines.size() + 4));
+        cluster.push(4'(7 + rng.below(9)), lines[lines.size() - 1]);
+      end
+      cluster.rsp_stop = !cluster.rsp_stop;
+      @(posedge clk);
+    end
+    cluster.rsp_stop = 0;
+    wait_idle(2000);
+
+    foreach (lines[index]) begin
+      arrived.push_back(line_time(lines[index], 0, AT_COMP_IN));
+      delivered.push_back(line_time(lines[index], 0, AT_COMP_OUT));
+    end
+    if (delivered[AHEAD] < 0 || delivered[AHEAD] - start > GIVE_UP)
+      fail($sformatf("response of A (line %h) not on cl_rdat_rsp within %0d cycles of ready every other cycle",
+                     first, GIVE_UP));
+    else if (delivered[AHEAD] - start > DELIVERY_LIMIT)
+      fail($sformatf("response of A (line %h) on cl_rdat_rsp %0d cycles after ready every other cycle, limit %0d",
+                     first, delivered[AHEAD] - start, DELIVERY_LIMIT));
+    most = passed_over(arrived, delivered, worst);
+    if (most > PASS_LIMIT)
+      fail($sformatf("response of line %h reached cl_rdat_rsp after %0d responses of slice 4 that arrived later",
+                     lines[worst], most));
+    $display("response passed over: %0d responses, A taken after %0d cycles and passed %0d times, one passed %0d times",
+             lines.size(), delivered[AHEAD] - start, passed_by(arrived, delivered, AHEAD), most);
+  endtask
+
+  // Reads of slices 6 and 7 at full rate while the link partner gives a TXRSP credit on about a
+  // third of the cycles and lets the engine hold two at most, so CompAcks queue in both lanes and
+  // each freed entry is refilled at once. A snoop every 50 cycles to a line of another slice adds
+  // snoop responses on TXRSP.
+  task automatic compack_passed_over();
+    localparam int CYCLES = 1000;
+    // A CompAck waits for at most 63 others of its slice, as many of the other slice at the
+    // round-robin merge, and a few snoop responses: some 140 flits, which take about 420 cycles
+    // at a credit on 35% of the cycles. The limit is twice that, for the random credits.
+    localparam int ACK_LIMIT = 840;
+    bit [41:0] base = rng.line();
+    bit [41:0] snooped = rng.line();
+    bit [41:0] lines[$];
+    int snoops = 0;
+    int start;
+    int slowest = -1;
+    int wait_cycles = 0;
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.beat_gap_max = 0;
+    fabric.txrsp_credit_percent = 35;
+    fabric.txrsp_credit_limit = 2;
+    cluster.answer_delay_min = 0;
+    cluster.answer_delay_max = 0;
+    cluster.datasent_percent = 0;
+    scoreboard.forget_histories();
+    start = cycle;
+    while (cycle - start < CYCLES) begin
+      if (cluster.waiting() < 2) begin
+        lines.push_back(spread_line(base, 8 * lines.size() + 6 + lines.size() % 2));
+        cluster.push(4'(rng.below(5)), lines[lines.size() - 1]);
+      end
+      if ((cycle - start) % 50 == 49) begin
+        void'(fabric.send_snoop(spread_line(snooped, 8 * snoops + snoops % 6), 0));
+        snoops++;
+      end
+      @(posedge clk);
+    end
+    fabric.txrsp_credit_percent = 100;
+    fabric.txrsp_credit_limit = 15;
+    wait_idle(2000);
+    cluster.set_defaults();
+
+    foreach (lines[index]) begin
+      int wait_here = line_time(lines[index], 0, AT_ACK) - line_time(lines[index], 0, AT_BEAT1);
+      if (line_time(lines[index], 0, AT_ACK) < 0) fail($sformatf("no CompAck for line %h", lines[index]));
+      else if (slowest < 0 || wait_here > wait_cycles) begin
+        slowest = index;
+        wait_cycles = wait_here;
+      end
+    end
+    if (slowest >= 0 && wait_cycles > ACK_LIMIT)
+      fail($sformatf("CompAck of line %h sent %0d cycles after the cluster took beat 1 at cycle %0d, limit %0d",
+                     lines[slowest], wait_cycles, line_time(lines[slowest], 0, AT_BEAT1), ACK_LIMIT));
+    for (int slice = 6; slice < 8; slice++) begin
+      bit [41:0] slice_lines[$];
+      int taken[$];
+      int acked[$];
+      int worst;
+      int most;
+      foreach (lines[index]) begin
+        if (index % 2 != slice - 6) continue;
+        slice_lines.push_back(lines[index]);
+        taken.push_back(line_time(lines[index], 0, AT_BEAT1));
+        acked.push_back(line_time(lines[index], 0, AT_ACK));
+      end
+      most = passed_over(taken, acked, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("CompAck of line %h sent after %0d CompAcks of slice %0d whose lines were taken later",
+                       slice_lines[worst], most, slice));
+      $display("CompAck passed over: slice %0d, %0d reads, one passed %0d times", slice, slice_lines.size(), most);
+    end
+    $display("CompAck passed over: longest wait %0d cycles after beat 1", wait_cycles);
+  endtask
+
+  // Requests of slice 1 wait for TXREQ credits, 44 of them and then one more (A). Credits then
+  // come on about a third of the cycles, at most two held, while new requests refill the
+  // entries freed below A's. The credits that the engine holds are spent first on reads of
+  // their own.
+  task automatic request_passed_over();
+    localparam int AHEAD = 44;
+    localparam int GIVE_UP = 2000;
+    bit [41:0] base = rng.line();
+    bit [41:0] spent = rng.line();
+    bit [41:0] lines[$];
+    bit [41:0] first;
+    int accepted[$];
+    int issued[$];
+    int held;
+    int start;
+    int worst;
+    int most;
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.withhold_txreq = 1;
+    repeat (4) @(posedge clk);
+    held = fabric.txreq_credits;
+    for (int index = 0; index < held; index++) cluster.push(OP_READSHARED, spread_line(spent, 64 + index));
+    start = cycle;
+    while (fabric.txreq_credits > 0 && cycle - start < 200) @(posedge clk);
+    if (fabric.txreq_credits > 0) fail($sformatf("the engine still holds %0d TXREQ credits", fabric.txreq_credits));
+
+    scoreboard.forget_histories();
+    for (int index = 0; index < AHEAD; index++) begin
+      lines.push_back(spread_line(base, 8 * index + 1));
+      cluster.push(4'(rng.below(16)), lines[index]);
+    end
+    foreach (lines[index]) wait_line(lines[index], 0, AT_ACCEPT, 400, "requests ahead of A");
+    first = spread_line(base, 8 * AHEAD + 1);
+    lines.push_back(first);
+    cluster.push(4'(rng.below(16)), first);
+    wait_line(first, 0, AT_ACCEPT, 200, "request A");
+    repeat (20) @(posedge clk);
+
+    // credits on about a third of the cycles, and a new request as soon as the last is taken
+    fabric.txreq_credit_percent = 35;
+    fabric.txreq_credit_limit = 2;
+    fabric.withhold_txreq = 0;
+    start = cycle;
+    while (line_time(first, 0, AT_ISSUE) < 0 && cycle - start < GIVE_UP) begin
+      if (cluster.waiting() < 2) begin
+        lines.push_back(spread_line(base, 8 * lines.size() + 1));
+        cluster.push(4'(rng.below(16)), lines[lines.size() - 1]);
+      end
+      @(posedge clk);
+    end
+    fabric.txreq_credit_percent = 100;
+    fabric.txreq_credit_limit = 15;
+    wait_idle(2000);
+
+    foreach (lines[index]) begin
+      accepted.push_back(line_time(lines[index], 0, AT_ACCEPT));
+      issued.push_back(line_time(lines[index], 0, AT_ISSUE));
+    end
+    if (issued[AHEAD] < 0 || issued[AHEAD] - start > GIVE_UP)
+      fail($sformatf("request A (line %h) not issued within %0d cycles of the credits' return", first, GIVE_UP));
+    most = passed_over(accepted, issued, worst);
+    if (most > PASS_LIMIT)
+      fail($sformatf("request to line %h issued after %0d requests of slice 1 that were taken later", lines[worst],
+                     most));
+    $display("request passed over: %0d requests, A issued after %0d cycles and passed %0d times, one passed %0d times",
+             lines.size(), issued[AHEAD] - accepted[AHEAD], passed_by(accepted, issued, AHEAD), most);
   endtask
 
   // Random traffic of every kind for the reset run.
@@ -1359,7 +1667,41 @@ module tb;
     busy_traffic(300);
     wait_idle(1000);
 
+    reset_cuts_held_transfer();
     reset_with_homes_running();
+  endtask
+
+  // A write of NODE whose address phase is at edge 0 waits in its data phase, and rst_n falls
+  // again 0.7 ns after edge 1. The AHB-Lite master and the other slaves of the segment are not
+  // reset and sample HREADY at the clock, so ahb_hreadyout must rise just after edge 2, the first
+  // edge after the fall, as every control output changes only just after an edge.
+  task automatic reset_cuts_held_transfer();
+    int access;
+    ahb_result_t result;
+    assert_reset(0.37);
+    repeat (5) @(posedge clk);
+    access = ahb.queue(1, REG_NODE, 32'h0000_0422, 3'd2, 2'b10, 1, 0, 0, 0);
+    release_reset();
+
+    // write taken at edge 0, reset 0.7 ns after edge 1
+    watch_edges();
+    #(high_ns * 0.5);
+    if (ahb_hreadyout !== 1'b0) fail("write of NODE at edge 0 got no wait state");
+    assert_reset(0.7 / period_ns);
+
+    // ready from edge 2
+    @(posedge clk);
+    #(high_ns * 0.5);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b, ahb_hresp %b after the first edge of the reset", ahb_hreadyout, ahb_hresp));
+    repeat (6) @(posedge clk);
+    check_edges("reset 0.7 ns after edge 1");
+
+    // the master drops the transfer at the reset
+    ahb.wait_result(access, result);
+    release_reset();
+    wait_idle(400);
+    ahb.check(REG_NODE, 32'h0000_0001, "NODE after a reset that cut its write");
   endtask
 
   // One address phase of NODE with chosen qualifiers.
