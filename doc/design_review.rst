@@ -384,3 +384,32 @@ function.
        closes with no violation. The rails now reach 5.4 um, and the worst
        drop of the top's own cells rose from 4.7 to 11.8 mV (1.68%), inside
        the top's 2% share.
+   * - R26
+     - Three lanes of a slice (the issue of waiting requests, responses to
+       ``cl_rdat_rsp`` and CompAcks to TXRSP) and the freeing of done
+       entries took the lowest entry first, and freed entries are
+       reallocated lowest first. Under sustained traffic new requests keep
+       the low entries busy, so an entry with a high index could wait as
+       long as the traffic lasted. Before the change, ``test=backpressure``
+       saw a Comp of slice 4 passed by 497 later ones on its way to the
+       cluster, and a request passed by 605 later ones on its way to TXREQ.
+     - high
+     - Each of the four picks is the two-level round robin
+       ``rnf_entry_arbiter``, whose pointers move only when the grant is
+       taken, so an entry waits for at most 63 grants to other entries of
+       its slice. A reissue still goes before a waiting entry.
+     - ``test=backpressure``: a response, a CompAck and a request each kept
+       waiting while entries below it are refilled, with the number of later
+       ones that pass each entry held to 63.
+   * - R27
+     - ``ahb_hreadyout`` was cleared through gates by the synchronized
+       reset, which ``rst_n`` sets at once. A reset that falls between two
+       edges while a transfer taken at edge 0 waits raised the port at no
+       clock edge, where the master and the other slaves may disagree on
+       whether the transfer ended.
+     - medium
+     - A second two-stage synchronizer gives a reset that is released at
+       the same edge but asserted only at an edge, and that reset holds the
+       transfer, so ``ahb_hreadyout`` is an AND of flops.
+     - ``test=reset``: every change of the control outputs within 0.1 of a
+       period after a rising edge, with a reset 0.7 ns after edge 1.
