@@ -1345,11 +1345,17 @@ module tb;
   endfunction
 
   // Dataless requests and writes of slice 4 whose responses wait on cl_rdat_rsp_ready, 38 of
-  // them and then one more (A). The cluster then takes a response every other cycle while new
-  // requests refill the entries freed below A's.
+  // them and then one more (A). The cluster then takes a response every other cycle for WINDOW
+  // cycles, and longer if A is still waiting, while new requests refill every freed entry.
   task automatic response_passed_over();
     localparam int AHEAD = 38;
     localparam int GIVE_UP = 1000;
+    // The stream runs past A so that every group of the response pick is emptied and refilled
+    // several times: at one response in two cycles, 1000 cycles give some 500 responses, about
+    // eight per entry. A group whose member pointer never moves serves its lowest waiting entry
+    // on each of its turns, and its other entries are then passed by 7 grants in 8, over 63
+    // after some 75 grants (150 cycles).
+    localparam int WINDOW = 1000;
     // At most the 38 ahead and 63 later responses go first, at one transfer in two cycles, and
     // the return path adds a few cycles.
     localparam int DELIVERY_LIMIT = 2 * (AHEAD + PASS_LIMIT + 1) + 40;
@@ -1380,7 +1386,7 @@ module tb;
 
     // ready every other cycle, and a new request as soon as the last is taken
     start = cycle;
-    while (line_time(first, 0, AT_COMP_OUT) < 0 && cycle - start < GIVE_UP) begin
+    while ((line_time(first, 0, AT_COMP_OUT) < 0 || cycle - start < WINDOW) && cycle - start < GIVE_UP) begin
       if (cluster.waiting() < 2) begin
         lines.push_back(spread_line(base, 8 * lines.size() + 4));
         cluster.push(4'(7 + rng.below(9)), lines[lines.size() - 1]);
@@ -1486,12 +1492,17 @@ module tb;
   endtask
 
   // Requests of slice 1 wait for TXREQ credits, 44 of them and then one more (A). Credits then
-  // come on about a third of the cycles, at most two held, while new requests refill the
-  // entries freed below A's. The credits that the engine holds are spent first on reads of
-  // their own.
+  // come on about a third of the cycles, at most two held, for WINDOW cycles and longer if A is
+  // still waiting, while new requests refill every freed entry. The credits that the engine
+  // holds are spent first on reads of their own.
   task automatic request_passed_over();
     localparam int AHEAD = 44;
     localparam int GIVE_UP = 2000;
+    // As in the response phase, the stream runs past A so that every group of the read pick is
+    // emptied and refilled several times. Credits on 35% of the cycles give some 350 issues in
+    // 1000 cycles, over five per entry, and an entry held back in its group by a member pointer
+    // that never moves is passed 63 times after some 75 grants (210 cycles).
+    localparam int WINDOW = 1000;
     bit [41:0] base = rng.line();
     bit [41:0] spent = rng.line();
     bit [41:0] lines[$];
@@ -1530,7 +1541,7 @@ module tb;
     fabric.txreq_credit_limit = 2;
     fabric.withhold_txreq = 0;
     start = cycle;
-    while (line_time(first, 0, AT_ISSUE) < 0 && cycle - start < GIVE_UP) begin
+    while ((line_time(first, 0, AT_ISSUE) < 0 || cycle - start < WINDOW) && cycle - start < GIVE_UP) begin
       if (cluster.waiting() < 2) begin
         lines.push_back(spread_line(base, 8 * lines.size() + 1));
         cluster.push(4'(rng.below(16)), lines[lines.size() - 1]);
