@@ -19,11 +19,11 @@
     "rtl/rnf_cam.v",
     "rtl/rnf_snoop.v",
     "rtl/rnf_first_entry.v",
+    "rtl/rnf_entry_arbiter.v",
     "rtl/rnf_entry.v",
     "rtl/rnf_rf32x46.v",
     "rtl/rnf_tracker.v",
     "rtl/rnf_issue.v",
-    "rtl/rnf_entry_arbiter.v",
     "rtl/rnf_retry.v",
     "rtl/rnf_rf128x64.v",
     "rtl/rnf_rdb.v",
