@@ -7,8 +7,8 @@ the south edge, the CHI port on the north edge, and AHB-Lite, reset and scan
 on the west edge. Everything runs on ``clk``. The ports and registers are in
 the specification (Sawatch-RNF interface), and this note covers what the chip
 around the engine must provide. Layout figures come from run 019, the run of
-release 1.1 at commit 035a7d9 for both levels, and so do the power and drop
-figures.
+release 1.1 at commit 035a7d9 for both levels, and the power and drop figures
+from run 028, the run of release 1.5.
 
 Outline and pins
 ----------------
@@ -192,10 +192,10 @@ strap of the pad's net under each pad, 980 a rail, and sign-off reads them from
 ``signoff/sawatch_rnf.power.toml``.
 
 The drops were computed with the power of the sustained workload at TT,
-63.0 mW for each slice and 521 mW for the engine, about 745 mA from 0.7 V
-or 8.2 mA a bump on average (run 026, release 1.4).
+63.6 mW for each slice and 526 mW for the engine, about 751 mA from 0.7 V
+or 8.3 mA a bump on average (run 028, release 1.5).
 
-.. list-table:: Static drop, run 026
+.. list-table:: Static drop, run 028
    :header-rows: 1
 
    * - rail
@@ -204,18 +204,18 @@ or 8.2 mA a bump on average (run 026, release 1.4).
      - sum
      - left of 3%
    * - VDD
-     - 1.68% (11.8 mV at an RX buffer of the top over ``u_slice6``)
+     - 1.59% (11.1 mV at a slew buffer of the north band over ``u_slice5``)
      - 0.89% (6.2 mV at ``u_trk_b0_hi``)
-     - 2.57%
-     - 0.43% (3.0 mV)
+     - 2.48%
+     - 0.52% (3.7 mV)
    * - VSS
-     - 1.58% (11.0 mV at an RX buffer of the top over ``u_slice6``)
+     - 1.41% (9.9 mV at a clock buffer of the north band over ``u_slice6``)
      - 0.87% (6.1 mV at ``u_trk_b0_hi``)
-     - 2.45%
-     - 0.55% (3.9 mV)
+     - 2.28%
+     - 0.72% (5.0 mV)
 
-Inside the slices the top's drop is at most 1.57% on VDD and 1.39% on VSS,
-where each slice's current enters (11.0 mV at ``u_slice4`` and 9.8 mV at
+Inside the slices the top's drop is at most 1.59% on VDD and 1.41% on VSS,
+where each slice's current enters (11.1 mV at ``u_slice4`` and 9.9 mV at
 ``u_slice2``).
 
 The sum adds the two worst points, which lie in different places, so it is an

@@ -45,10 +45,9 @@ Sizes
 
 The synthesized counts are those of the netlists that the layouts are built
 from, the flat slice and the top with its staging queues and line stages kept
-as modules. The RTL of both levels is unchanged since the layouts of run 012
-(commit 36c7fbc for the slice, 8699f81 for the top). The placed counts are
-taken by ``scripts/cell_counts.tcl`` from the final databases of the clean
-run 026 (the slice's as in runs 023 and 024).
+as modules, at the RTL of commit aaf8c67. The placed counts are taken by
+``scripts/cell_counts.tcl`` from the final databases of run 027, whose layouts
+the release run 028 rebuilt.
 
 .. list-table:: Cell counts by level
    :header-rows: 1
@@ -64,68 +63,69 @@ run 026 (the slice's as in runs 023 and 024).
      - placed
    * - ``rnf_slice``, one
      - 26,000
-     - 28,713
-     - 29,167
+     - 29,997
+     - 30,435
      - 1,672
-     - 248
-     - 372
-     - 2,612
-     - 34,071
+     - 393
+     - 361
+     - 2,550
+     - 35,411
    * - ``rnf_slice``, eight
      - 208,000
-     - 229,704
-     - 233,336
+     - 239,976
+     - 243,480
      - 13,376
-     - 1,984
-     - 2,976
-     - 20,896
-     - 272,568
+     - 3,144
+     - 2,888
+     - 20,400
+     - 283,288
    * - ``sawatch_rnf``
      - 16,000
-     - 37,995
-     - 38,044
+     - 38,010
+     - 37,980
      - 4,767
-     - 2,026
-     - 2,280
-     - 15,098
-     - 62,215
+     - 2,155
+     - 2,315
+     - 16,228
+     - 63,445
    * - engine
      - 224,000
-     - 267,699
-     - 271,380
+     - 277,986
+     - 281,460
      - 18,143
-     - 4,010
-     - 5,256
-     - 35,994
-     - 334,783
+     - 5,299
+     - 5,203
+     - 36,628
+     - 346,733
 
 No count includes the register files (8 a slice) or, at the top, the slices.
-Fill cells are left out (203,234 in a slice and 952,577 at the top). The clock
+Fill cells are left out (195,871 in a slice and 953,658 at the top). The clock
 tree is every buffer and inverter that drives a clock net, with the clock
-gates that the tree builder cloned (185 at the top). Hold buffers are the
+gates that the tree builder cloned. Hold buffers are the
 buffers named by hold repair, and other buffers are the rest that layout added
 (rebuffering, slew and capacitance repair, port buffers). Placed logic holds
-the tie cells that layout adds for each constant pin (498 in a slice, 44 at
-the top). Sign-off counts 32,399 placed cells in the slice, which is our
+the tie cells that layout adds for each constant pin (502 in a slice, 33 at
+the top). Sign-off counts 33,739 placed cells in the slice, which is our
 figure without the taps.
 
-The engine synthesizes to 20% more cells than the specification estimated
-and places to 50% more. The slice is 10% over its estimate. The top is 2.4
+The engine synthesizes to 24% more cells than the specification estimated
+and places to 55% more. The slice is 15% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
 hold 30,268 of its cells (see the split below), and the remaining 7,744 are
-about half of the 16,000 estimated for the whole top. Layout adds 19% to the
-slice and 64% to the top. At the top most of that is buffering of the
-long band buses (4,300 slew repair, 7,303 rebuffer and 1,833 crossing
-buffers) and hold repair, whose 2,280 buffers came mostly with the clock
-tree stage (1,728 on input ports) and 541 with the ECO rounds (run 026;
+about half of the 16,000 estimated for the whole top. Layout adds 18% to the
+slice and 67% to the top. At the top most of that is buffering of the
+long band buses (3,871 slew repair, 8,928 rebuffer and 1,844 crossing
+buffers) and hold repair, whose 2,315 buffers came mostly with the clock
+tree stage (1,700 on input ports) and 549 with the ECO rounds (run 027;
 4,724 in release 1.1).
 
-The split by unit comes from a synthesis of the same RTL with the same
-libraries, constraints and options that keeps every unit as a module of its
-own, so no logic is shared across unit borders. Its top comes to 38,012
-cells, 0.04% more than the layout netlist, whose kept queues and line stages
-agree with it within 2%. Its slice comes to 29,636 cells, 3.2% more than the
-flat netlist.
+The split by unit comes from a synthesis of release 1.4's RTL (commit
+948c3cd), before the round-robin picks, with the same libraries, constraints
+and options, that keeps every unit as a module of its own, so no logic is
+shared across unit borders. Its top came to 38,012 cells, 0.04% more than
+that release's layout netlist, and its slice to 29,636 cells, 3.2% more than
+that release's flat netlist (28,713). The round-robin picks add 1,284 cells
+to the flat slice.
 
 .. list-table:: Top by unit, hierarchy kept
    :header-rows: 1
@@ -550,6 +550,10 @@ The specification's 54% utilization is the routed figure (cells, taps and
 macros over the core). Scan adds about 3.4 points and taps, repair buffers and
 the clock tree another 7 to 10 (estimates), so the core is sized at 44% of the
 synthesized area, macros included, and corrected from the first routed slice.
+The area that sizes it is that of the frozen RTL (6,260.3 um2), so the
+outline stays as the top and chip integration have it, and a later change of
+the RTL moves the utilization instead. The round-robin picks took it from
+53.07% to 54.60% (run 027).
 
 The shape comes from the top's outline. With a slice of width *w* and height
 *h*, the top is 4w + 42.1 um wide and 2h + 63.5 um tall (the bands, channels

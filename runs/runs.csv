@@ -88,3 +88,10 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 026,f95d9a5,rnf_slice,final,100.8,0,6.1,,0,5823,32399
 026,f95d9a5,sawatch_rnf,global_route,0,0,-4.7,16,,,
 026,f95d9a5,sawatch_rnf,final,14.0,0,5.1,,0,11234,57448
+027,aaf8c67,rnf_slice,detail_route,,,,,508,,
+027,b51941a,rnf_slice,final,126.0,0,8.1,,0,6037,33739
+027,b51941a,sawatch_rnf,global_route,0,0,-8.0,1,,,
+027,b51941a,sawatch_rnf,final,4.3,0,5.2,,0,11216,58678
+028,ae839ca,rnf_slice,final,126.0,0,8.1,,0,6037,33739
+028,ae839ca,sawatch_rnf,global_route,0,0,-8.0,1,,,
+028,ae839ca,sawatch_rnf,final,4.3,0,5.2,,0,11216,58678
