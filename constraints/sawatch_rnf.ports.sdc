@@ -13,8 +13,9 @@ proc port_budget {pattern budget} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 
-# rst_n is asynchronous: it clears the synchronizer's first stage and sets
-# the second at once. Its paths are bounded to one period from the pin
-# instead of timed against the clock, and have no hold check.
+# rst_n is asynchronous: it clears the first stages of both synchronizers
+# and sets the second stage of the first at once. Its paths are bounded to
+# one period from the pin instead of timed against the clock, and have no
+# hold check.
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -115,8 +115,8 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It may be asserted at any time and
 must be deasserted with setup to ``clk``, and ``clk`` must run for at least
-four cycles while it is low. Inside, ``rst_n`` goes only to a two-flop
-synchronizer in the west band, so the engine leaves reset a few cycles after
+four cycles while it is low. Inside, ``rst_n`` goes only to the first stages
+of two two-flop synchronizers in the west band, so the engine leaves reset a few cycles after
 the pin rises. The specification gives the edge at which each port first
 transfers (edge 4 after the first rising edge with ``rst_n`` high for
 ``cl_req`` and ``cl_snprsp``).
@@ -174,7 +174,7 @@ with ``rst_n`` held high. Every bit came out after exactly as many cycles as
 its chain has flops (run 019). A full load takes 4,496 shift cycles, about
 45 us. The scan flops have only an inverting output, so a bit is inverted once
 at every flop, and a chain with an odd number of flops returns its input
-inverted. The two flops of the reset synchronizer are not in any chain, and
+inverted. The four flops of the two reset synchronizers are not in any chain, and
 every clock gate is open while ``scan_en`` is high.
 
 Power

@@ -764,10 +764,13 @@ counted in a credit pool by (SrcID, PCrdType) key, whether or not a RetryAck
 with that key has arrived yet. An entry in retry takes one credit of its key
 from the pool when one is there, and is then reissued to that SrcID with
 AllowRetry 0 and the PCrdType. A slice asks the pool about one of its entries
-in retry at a time, round-robin, and asks nothing while its last reissue waits
-for TXREQ. A question takes about 12 cycles, or up to 20 while other slices
-ask. A grant in the pool therefore waits for at most one question for each
-entry of its slice in retry. Every grant is used by exactly one entry. When
+in retry at a time, in the round robin of the Requests that meet table, and
+asks nothing while its last reissue waits for TXREQ. A question takes about 12
+cycles, or up to 20 while other slices ask. Before its entry is asked about, a
+grant in the pool therefore waits for at most m + (m + 1)k questions about
+other entries, where m is the number of other entries in retry in the entry's
+group of eight and k the number of other groups of the slice with an entry in
+retry. Every grant is used by exactly one entry. When
 several entries wait on one key, which of them gets a grant is free. The pool
 never stalls RXRSP. It holds 16 keys, with up to 511 unclaimed grants each;
 the integration notes state what the system must keep within that. A grant
@@ -860,10 +863,13 @@ Requests that meet
      - the reissue goes first; the new request is issued later; the order of
        the two flits is free
    * - entries of one slice that wait at the same time to issue their request,
-       to pass a response to the cluster on ``cl_rdat_rsp``, or to send CompAck
-     - round-robin over the slice's 64 entries, in two levels of eight, after
-       any reissue as above; order free, but no entry waits for more than 63
-       grants to other entries of its slice
+       to pass a response to the cluster on ``cl_rdat_rsp``, to send CompAck,
+       or to ask the credit pool for a grant
+     - round-robin in two levels, over the groups of eight entries (entry bits
+       [5:3]) that have a waiting entry and over the waiting entries of each
+       group; the issue pick comes after any reissue as above; order free,
+       but no entry waits for more than 63 grants to other entries of its
+       slice
    * - requests of different slices ready in the same cycle
      - round-robin at the TXREQ merge; order free
    * - lines of different slices ready to return in the same cycle

@@ -687,9 +687,9 @@ each chain is stitched again over the same flops, by clock leaf net and
 branch, before hold repair. Each slice has four chains, the
 top has four of its own, and the 36 chains are on ``scan_in[35:0]`` and
 ``scan_out[35:0]`` (slices on 0 to 31, top on 32 to 35). Clock gates are ICG
-cells behind ``rnf_clkgate`` with their test enable on ``scan_en``. The two
-flops of the reset synchronizer keep their asynchronous reset and stay out of
-the chains.
+cells behind ``rnf_clkgate`` with their test enable on ``scan_en``. The four
+flops of the two reset synchronizers stay out of the chains. Three keep their
+asynchronous pin, and ``u_edge_stage2`` has none in use.
 
 Timing budgets
 --------------

@@ -169,8 +169,8 @@ set bump_offset {VDD {20.0 20.0} VSS {40.0 40.0}}
 # scan
 #
 # The slices' chains take scan_in and scan_out 0 to 31; the top's own flops
-# make four chains on the last four. The two synchronizer flops keep their
-# asynchronous reset and stay out of the chains.
+# make four chains on the last four. The four flops of the two reset
+# synchronizers stay out of the chains.
 set scan_enable_port scan_en
 set top_scan_chains {32 33 34 35}
 set scan_exclude {u_sync.*}
