@@ -12,6 +12,9 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(LAYOUT
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# the same synthesis, with the modules named in SYNTH_KEEP left whole
+SYNTH_KEPT_SCRIPT := tools/synth_kept.tcl
+
 # settings of the layout tool itself for the top's stages
 TOP_LAYOUT_HOOK := tools/top_layout_hook.tcl
 
