@@ -349,6 +349,9 @@ include protocol/model.mk
 # targets, scan shift, reset simulation)
 include scripts/own_checks.mk
 
+# cells and flops of each level by unit, for the plan's split
+include scripts/unit_split.mk
+
 # views and files of both levels for chip integration
 include flow/handoff.mk
 
