@@ -41,5 +41,23 @@ $(REPORTS)/units.%.txt:
 	@mkdir -p $(@D)
 	python3 scripts/unit_split.py $* $(unit_folder.$*)/units/synth.v $@ --blocks $(unit_blocks.$*) --libs $(SS_LIBS)
 
-.PHONY: unit-split
+.PHONY: unit-split test-unit-split
 unit-split: $(REPORTS)/units.rnf_slice.txt $(REPORTS)/units.sawatch_rnf.txt
+
+# The count on bad netlists: one lacks a unit and holds a cell of no
+# library, the other is cut off inside an instance. The logs stay out of the
+# folder that test-own-checks clears first.
+UNIT_TESTS := $(REPORTS)/tests
+UNIT_TEST_BLOCKS := fakeregfile_32x46 fakeregfile_128x64
+
+test-own-checks: test-unit-split
+test-unit-split:
+	@mkdir -p $(UNIT_TESTS)
+	$(call must_fail,$(UNIT_TESTS)/unit_split.log,python3 scripts/unit_split.py rnf_slice \
+	  tests/cases/unit_split/rnf_slice.v $(UNIT_TESTS)/units.rnf_slice.txt \
+	  --blocks $(UNIT_TEST_BLOCKS) --libs $(SS_LIBS),\
+	  'u_snoop (rnf_snoop) is not in the netlist' 'NAND2x9_ASAP7_75t_R is in no library')
+	$(call must_fail,$(UNIT_TESTS)/unit_split_unparsed.log,python3 scripts/unit_split.py rnf_slice \
+	  tests/cases/unit_split/unparsed.v $(UNIT_TESTS)/units.unparsed.txt \
+	  --blocks $(UNIT_TEST_BLOCKS) --libs $(SS_LIBS),\
+	  'unparsed.v:6: unparsed end of instance')
