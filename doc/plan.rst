@@ -111,7 +111,7 @@ figure without the taps.
 The engine synthesizes to 24% more cells than the specification estimated
 and places to 55% more. The slice is 15% over its estimate. The top is 2.4
 times its estimate, because its staging queues, line stages and credit pool
-hold 30,268 of its cells (see the split below), and the remaining 7,744 are
+hold 30,260 of its cells (see the split below), and the remaining 7,698 are
 about half of the 16,000 estimated for the whole top. Layout adds 18% to the
 slice and 67% to the top. At the top most of that is buffering of the
 long band buses (3,871 slew repair, 8,928 rebuffer and 1,844 crossing
@@ -119,13 +119,38 @@ buffers) and hold repair, whose 2,315 buffers came mostly with the clock
 tree stage (1,700 on input ports) and 549 with the ECO rounds (run 027;
 4,724 in release 1.1).
 
-The split by unit comes from a synthesis of release 1.4's RTL (commit
-948c3cd), before the round-robin picks, with the same libraries, constraints
-and options, that keeps every unit as a module of its own, so no logic is
-shared across unit borders. Its top came to 38,012 cells, 0.04% more than
-that release's layout netlist, and its slice to 29,636 cells, 3.2% more than
-that release's flat netlist (28,713). The round-robin picks add 1,284 cells
-to the flat slice.
+The split by unit comes from a synthesis of each level that keeps every unit
+of the tables below as a module of its own, with the same libraries,
+constraints and options as the netlists above, so no logic is shared across a
+unit's border. ``make unit-split`` builds it again from the RTL in the tree
+and writes both tables to ``build/reports/``. The figures here are from that
+target at commit bb3f5fa, whose RTL is that of aaf8c67 and release 1.5. The
+kept units cost the slice 982 cells, so it comes to 30,979, 3.3% more than
+its flat netlist (29,997). The top comes to 37,958, 52 cells fewer than its
+layout netlist (38,010), which keeps only the queues and line stages. The
+ordinary synthesis of both levels at the same commit gave 29,997 and 38,010
+cells again.
+
+A cell is counted in the unit of its nearest enclosing instance that a row
+names. Where a unit has several rows, its queues and line stages are rows of
+their own and one more row holds the rest of the unit. The slice-top row is
+the slice's own logic outside its seven units, and the top's last row is
+``u_sync`` together with the top's own logic (the slice reset registers and
+``live``). The round-robin picks (``rnf_entry_arbiter``) are counted in the
+unit that holds them: ``u_done_entry`` in entry control, ``u_read_pick`` in
+the issue arbiter, ``u_ask_arbiter`` in retry, and the response and CompAck
+lanes' ``u_response_pick`` and ``u_ack_pick`` at the slice top.
+
+Against release 1.4's split (commit 948c3cd, whose RTL and constraints the
+same target turns into the old tables to the cell), the slice has 1,343 more
+cells and 288 more flops. The new picks account for 1,305 of those cells:
+359 in entry control, 311 in the issue arbiter and 635 at the slice top, each
+pick with 72 flops of group and member masks. The retry's question pick was
+already round robin in release 1.4, and retry moved by 15 cells. In the flat
+netlist the picks added 1,284 cells. The top has 54 fewer cells and 2 more
+flops, which are the second synchronizer chain in ``u_sync``. Its other units
+moved by up to 26 cells (the RX port registers) while their RTL stayed the
+same, because the whole level is synthesized at once.
 
 .. list-table:: Top by unit, hierarchy kept
    :header-rows: 1
@@ -140,16 +165,16 @@ to the flat slice.
      - 9,000
    * - cluster response queues, 8 of 4 x 43 bits
      - ``u_return_merge``
-     - 2,848
+     - 2,838
      - 1,472
    * - return arbiters, ``cl_rdat`` and ``cl_rdat_rsp`` registers, delivery
        reports
      - ``u_return_merge``
-     - 1,387
+     - 1,381
      - 417
    * - TXREQ queues, 8 of 4 x 94 bits
      - ``u_txreq_merge``
-     - 5,705
+     - 5,697
      - 3,104
    * - TXREQ arbiter and port register
      - ``u_txreq_merge``
@@ -157,23 +182,23 @@ to the flat slice.
      - 125
    * - CompAck queues, 8 of 4 x 30 bits
      - ``u_txrsp_merge``
-     - 2,112
+     - 2,110
      - 1,056
    * - snoop response queue, 2 x 26 bits
      - ``u_txrsp_merge``
-     - 107
+     - 108
      - 58
    * - TXRSP arbiter and port register
      - ``u_txrsp_merge``
-     - 346
+     - 343
      - 87
    * - protocol-credit pool, 16 rows and 8 pending questions
      - ``u_pcrd_pool``
-     - 2,970
+     - 2,981
      - 526
    * - snoop slots (8 of 91 bits), ``cl_snp`` register, responses
      - ``u_snoop_path``
-     - 2,173
+     - 2,162
      - 975
    * - snoop release queues, 8 of 2 x 3 bits
      - ``u_snoop_path``
@@ -181,7 +206,7 @@ to the flat slice.
      - 96
    * - RX port registers, broadcast, waiting snoops
      - ``u_rx_demux``
-     - 1,960
+     - 1,934
      - 682
    * - request head and skid, hashes, entry credits
      - ``u_ingress``
@@ -189,20 +214,20 @@ to the flat slice.
      - 229
    * - AHB-Lite registers
      - ``u_regs``
-     - 315
+     - 314
      - 116
    * - link activation and link credits
      - ``u_link``
      - 117
      - 29
-   * - reset synchronizer, slice resets
+   * - reset synchronizers, slice resets
      - ``u_sync``, top
-     - 81
-     - 11
+     - 82
+     - 13
    * - total
      -
-     - 38,012
-     - 17,983
+     - 37,958
+     - 17,985
 
 .. list-table:: Slice by unit, hierarchy kept
    :header-rows: 1
@@ -213,28 +238,28 @@ to the flat slice.
      - flops
    * - entry control (state and response fields of 64 entries, free list)
      - ``u_entry``
-     - 16,680
-     - 5,393
+     - 17,039
+     - 5,465
    * - conflict CAM
      - ``u_cam``
-     - 5,133
+     - 5,163
      - 1,088
    * - retry (keys of 64 entries, pool questions)
      - ``u_retry``
-     - 2,422
+     - 2,437
      - 949
    * - read-data buffer, beside its 4 macros
      - ``u_rdb``
-     - 2,033
+     - 2,026
      - 821
    * - input registers, configuration, response and CompAck lanes
      - slice top
-     - 1,824
-     - 543
+     - 2,459
+     - 687
    * - issue arbiter and TXREQ flit register
      - ``u_issue``
-     - 1,062
-     - 186
+     - 1,373
+     - 258
    * - tracker, beside its 4 macros
      - ``u_tracker``
      - 248
@@ -245,8 +270,8 @@ to the flat slice.
      - 69
    * - total
      -
-     - 29,636
-     - 9,113
+     - 30,979
+     - 9,401
 
 Staging depths
 ~~~~~~~~~~~~~~
@@ -470,7 +495,7 @@ Top units
    * - AHB-Lite registers
      - ``rnf_regs``
      - west
-   * - reset synchronizer
+   * - reset synchronizers
      - ``rnf_sync``
      - west
 

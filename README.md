@@ -167,8 +167,6 @@ Open:
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles with the round-robin picks (see the
   testbench notes).
-- The plan's split of the cells by unit is of release 1.4's RTL; it was not
-  made again for the round-robin picks.
 
 ## Building and testing
 
@@ -181,6 +179,7 @@ Open:
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 2 h 16 min (run 028, beside landing checks for 70 min; 1 h 56 min in run 026) |
 | `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | about 3 min after `make signoff` (run 024; 2 min 44 s in run 019) |
 | `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 2 min |
+| `make unit-split` | synthesized cells and flops of each level by unit, the plan's split, in `build/reports/units.*.txt` (`make test-unit-split` shows the count failing on bad netlists) | about 20 s on 4 threads |
 | `make cell-counts hold-buffers rebank-report` | placed cells by kind, hold buffers by cause, and the rebank note's macro counts and tracker paths, in `build/reports/` | a few minutes |
 
 Results go to `build/`, which is best made a link to a folder under
