@@ -206,6 +206,13 @@ module rnf_cluster
     return request_queue.size() + (req_pending ? 1 : 0);
   endfunction
 
+  // requests not yet taken on cl_req whose line belongs to the slice
+  function automatic int waiting_for_slice(input int slice);
+    int count = (req_pending && slice_hash(req_payload[63:22]) == 3'(slice)) ? 1 : 0;
+    foreach (request_queue[index]) if (slice_hash(request_queue[index][63:22]) == 3'(slice)) count++;
+    return count;
+  endfunction
+
   function automatic int busy();
     return waiting() + outstanding + answers.size() + (snprsp_pending ? 1 : 0);
   endfunction

@@ -332,6 +332,11 @@ module rnf_scoreboard
     return snoops.num();
   endfunction
 
+  function automatic void live_by_slice(output int counts[8]);
+    foreach (counts[slice]) counts[slice] = 0;
+    foreach (requests[id]) counts[requests[id].group[16:14]]++;
+  endfunction
+
   function automatic int live_in_slice(input int slice);
     int count = 0;
     foreach (requests[id]) if (requests[id].group[16:14] == 3'(slice)) count++;

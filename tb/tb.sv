@@ -1344,112 +1344,163 @@ module tb;
     return most;
   endfunction
 
-  // Dataless requests and writes of slice 4 whose responses wait on cl_rdat_rsp_ready, 38 of
-  // them and then one more (A). The cluster then takes a response every other cycle for WINDOW
-  // cycles, and longer if A is still waiting, while new requests refill every freed entry.
+  // Refills go to the slice with the fewest requests live or still queued at the cluster. The
+  // cluster offers its requests in order, so one to a full slice would hold back the refills of
+  // entries that other slices have freed.
+  function automatic int emptiest_slice();
+    int emptiest = 0;
+    int fewest = -1;
+    int live[8];
+    scoreboard.live_by_slice(live);
+    for (int slice = 0; slice < 8; slice++) begin
+      int count = live[slice] + cluster.waiting_for_slice(slice);
+      if (fewest < 0 || count < fewest) begin
+        fewest = count;
+        emptiest = slice;
+      end
+    end
+    return emptiest;
+  endfunction
+
+  function automatic void refill(input bit [41:0] base, input bit [3:0] first_op, input int ops,
+                                 ref bit [41:0] lines[8][$]);
+    int slice = emptiest_slice();
+    lines[slice].push_back(spread_line(base, 8 * lines[slice].size() + slice));
+    cluster.push(4'(first_op + rng.below(ops)), lines[slice][lines[slice].size() - 1]);
+  endfunction
+
+  // Dataless requests and writes fill all 64 entries of every slice with responses that wait on
+  // cl_rdat_rsp_ready: 38, then A, then 25 more in each slice. The cluster then takes a response
+  // every cycle for WINDOW cycles, and longer while some A still waits, while new requests refill
+  // every freed entry.
   task automatic response_passed_over();
     localparam int AHEAD = 38;
-    localparam int GIVE_UP = 1000;
-    // The stream runs past A so that every group of the response pick is emptied and refilled
-    // several times: at one response in two cycles, 1000 cycles give some 500 responses, about
-    // eight per entry. A group whose member pointer never moves serves its lowest waiting entry
-    // on each of its turns, and its other entries are then passed by 7 grants in 8, over 63
-    // after some 75 grants (150 cycles).
+    // The return merge gives each slice one response in eight cycles, so the window adds some 125
+    // responses a slice to the 64 of the fill. A member that its group skips while others of the
+    // group wait is passed by seven responses in eight. Only later ones count, so it is passed
+    // more than 63 times once the 64 of the fill are out and some 75 more have gone.
     localparam int WINDOW = 1000;
-    // At most the 38 ahead and 63 later responses go first, at one transfer in two cycles, and
-    // the return path adds a few cycles.
-    localparam int DELIVERY_LIMIT = 2 * (AHEAD + PASS_LIMIT + 1) + 40;
+    localparam int GIVE_UP = 2 * WINDOW;
+    // At most the 38 ahead and 63 later responses of the slice go first, before each of them the
+    // round-robin merge takes at most one response of every other slice, and the return path adds
+    // a few cycles.
+    localparam int DELIVERY_LIMIT = 8 * (AHEAD + PASS_LIMIT + 1) + 40;
     bit [41:0] base = rng.line();
-    bit [41:0] lines[$];
-    bit [41:0] first;
-    int arrived[$];
-    int delivered[$];
+    bit [41:0] lines[8][$];
     int start;
-    int worst;
-    int most;
+    int total = 0;
+    int slowest = 0;
+    string mosts = "";
 
     fabric.latency_min = 2;
     fabric.latency_max = 2;
     fabric.split_write_percent = 0;
     scoreboard.forget_histories();
     cluster.rsp_stop = 1;
-    for (int index = 0; index < AHEAD; index++) begin
-      lines.push_back(spread_line(base, 8 * index + 4));
-      cluster.push(4'(7 + rng.below(9)), lines[index]);
+    for (int index = 0; index < 64; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        lines[slice].push_back(spread_line(base, 8 * index + slice));
+        cluster.push(4'(7 + rng.below(9)), lines[slice][index]);
+      end
     end
-    foreach (lines[index]) wait_line(lines[index], 0, AT_COMP_IN, 400, "responses ahead of A");
-    first = spread_line(base, 8 * AHEAD + 4);
-    lines.push_back(first);
-    cluster.push(4'(7 + rng.below(9)), first);
-    wait_line(first, 0, AT_COMP_IN, 200, "response A");
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (lines[slice][index]) wait_line(lines[slice][index], 0, AT_COMP_IN, 800, "responses in full slices");
+    end
     repeat (10) @(posedge clk);
 
-    // ready every other cycle, and a new request as soon as the last is taken
     start = cycle;
-    while ((line_time(first, 0, AT_COMP_OUT) < 0 || cycle - start < WINDOW) && cycle - start < GIVE_UP) begin
-      if (cluster.waiting() < 2) begin
-        lines.push_back(spread_line(base, 8 * lines.size() + 4));
-        cluster.push(4'(7 + rng.below(9)), lines[lines.size() - 1]);
-      end
-      cluster.rsp_stop = !cluster.rsp_stop;
+    cluster.rsp_stop = 0;
+    while (cycle - start < GIVE_UP) begin
+      bit all_delivered = 1;
+      for (int slice = 0; slice < 8; slice++)
+        if (line_time(lines[slice][AHEAD], 0, AT_COMP_OUT) < 0) all_delivered = 0;
+      if (all_delivered && cycle - start >= WINDOW) break;
+      if (cluster.waiting() < 2) refill(base, 7, 9, lines);
       @(posedge clk);
     end
-    cluster.rsp_stop = 0;
     wait_idle(2000);
 
-    foreach (lines[index]) begin
-      arrived.push_back(line_time(lines[index], 0, AT_COMP_IN));
-      delivered.push_back(line_time(lines[index], 0, AT_COMP_OUT));
+    for (int slice = 0; slice < 8; slice++) begin
+      int arrived[$];
+      int delivered[$];
+      int worst;
+      int most;
+      foreach (lines[slice][index]) begin
+        arrived.push_back(line_time(lines[slice][index], 0, AT_COMP_IN));
+        delivered.push_back(line_time(lines[slice][index], 0, AT_COMP_OUT));
+      end
+      if (delivered[AHEAD] < 0 || delivered[AHEAD] - start > GIVE_UP)
+        fail($sformatf("response of A of slice %0d (line %h) not on cl_rdat_rsp within %0d cycles of ready", slice,
+                       lines[slice][AHEAD], GIVE_UP));
+      else if (delivered[AHEAD] - start > DELIVERY_LIMIT)
+        fail($sformatf("response of A of slice %0d (line %h) on cl_rdat_rsp %0d cycles after ready, limit %0d",
+                       slice, lines[slice][AHEAD], delivered[AHEAD] - start, DELIVERY_LIMIT));
+      else if (delivered[AHEAD] - start > slowest) slowest = delivered[AHEAD] - start;
+      most = passed_over(arrived, delivered, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("response of line %h reached cl_rdat_rsp after %0d responses of slice %0d that arrived later",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
     end
-    if (delivered[AHEAD] < 0 || delivered[AHEAD] - start > GIVE_UP)
-      fail($sformatf("response of A (line %h) not on cl_rdat_rsp within %0d cycles of ready every other cycle",
-                     first, GIVE_UP));
-    else if (delivered[AHEAD] - start > DELIVERY_LIMIT)
-      fail($sformatf("response of A (line %h) on cl_rdat_rsp %0d cycles after ready every other cycle, limit %0d",
-                     first, delivered[AHEAD] - start, DELIVERY_LIMIT));
-    most = passed_over(arrived, delivered, worst);
-    if (most > PASS_LIMIT)
-      fail($sformatf("response of line %h reached cl_rdat_rsp after %0d responses of slice 4 that arrived later",
-                     lines[worst], most));
-    $display("response passed over: %0d responses, A taken after %0d cycles and passed %0d times, one passed %0d times",
-             lines.size(), delivered[AHEAD] - start, passed_by(arrived, delivered, AHEAD), most);
+    $display("response passed over: %0d responses, each A delivered within %0d cycles, most passes in slices 0 to 7:%s",
+             total, slowest, mosts);
   endtask
 
-  // Reads of slices 6 and 7 at full rate while the link partner gives a TXRSP credit on about a
-  // third of the cycles and lets the engine hold two at most, so CompAcks queue in both lanes and
-  // each freed entry is refilled at once. A snoop every 50 cycles to a line of another slice adds
-  // snoop responses on TXRSP.
+  // Reads, CleanUniques and MakeUniques fill all 64 entries of every slice while the TXRSP credits
+  // are held back. Credits then come on 75% of the cycles, at most two held, while new requests
+  // refill every freed entry, and a snoop every 50 cycles adds snoop responses on TXRSP.
   task automatic compack_passed_over();
+    // Lines return on cl_rdat at one in two cycles for all slices together, too slow to keep eight
+    // CompAck lanes full. The Comps of CleanUnique and MakeUnique come back on cl_rdat_rsp beside
+    // them, so the CompAcks outpace the credits.
+    localparam int CREDIT_PERCENT = 75;
+    // The TXRSP merge turns over the eight slices and the snoop responses, and the credits carry
+    // some 600 CompAcks in the window and its drain, so each slice sends some 75 after the 64 of
+    // the fill.
     localparam int CYCLES = 1000;
-    // A CompAck waits for at most 63 others of its slice, as many of the other slice at the
-    // round-robin merge, and a few snoop responses: some 140 flits, which take about 420 cycles
-    // at a credit on 35% of the cycles. The limit is twice that, for the random credits.
-    localparam int ACK_LIMIT = 840;
+    // A CompAck waits for at most 63 others of its slice, and before each of them and before
+    // itself the round-robin merge sends at most one flit of each of its other eight queues. That
+    // is 576 flits at the credit rate, and the limit is twice that for the random credits.
+    localparam int ACK_LIMIT = 2 * 9 * (PASS_LIMIT + 1) * 100 / CREDIT_PERCENT;
     bit [41:0] base = rng.line();
     bit [41:0] snooped = rng.line();
-    bit [41:0] lines[$];
+    bit [41:0] lines[8][$];
     int snoops = 0;
     int start;
+    int total = 0;
+    int slowest_slice = -1;
     int slowest = -1;
     int wait_cycles = 0;
+    string mosts = "";
 
     fabric.latency_min = 2;
     fabric.latency_max = 2;
     fabric.beat_gap_max = 0;
-    fabric.txrsp_credit_percent = 35;
     fabric.txrsp_credit_limit = 2;
     cluster.answer_delay_min = 0;
     cluster.answer_delay_max = 0;
     cluster.datasent_percent = 0;
     scoreboard.forget_histories();
+    fabric.withhold_txrsp = 1;
+    for (int index = 0; index < 64; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        lines[slice].push_back(spread_line(base, 8 * index + slice));
+        cluster.push(4'(OP_READSHARED + rng.below(4)), lines[slice][index]);
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (lines[slice][index]) wait_line(lines[slice][index], 0, AT_ACCEPT, 800, "requests in full slices");
+    end
+
+    // credits on 75% of the cycles, and a new request as soon as the last is taken
+    fabric.txrsp_credit_percent = CREDIT_PERCENT;
+    fabric.withhold_txrsp = 0;
     start = cycle;
     while (cycle - start < CYCLES) begin
-      if (cluster.waiting() < 2) begin
-        lines.push_back(spread_line(base, 8 * lines.size() + 6 + lines.size() % 2));
-        cluster.push(4'(rng.below(5)), lines[lines.size() - 1]);
-      end
+      if (cluster.waiting() < 2) refill(base, OP_READSHARED, 4, lines);
       if ((cycle - start) % 50 == 49) begin
-        void'(fabric.send_snoop(spread_line(snooped, 8 * snoops + snoops % 6), 0));
+        void'(fabric.send_snoop(spread_line(snooped, snoops), 0));
         snoops++;
       end
       @(posedge clk);
@@ -1459,60 +1510,59 @@ module tb;
     wait_idle(2000);
     cluster.set_defaults();
 
-    foreach (lines[index]) begin
-      int wait_here = line_time(lines[index], 0, AT_ACK) - line_time(lines[index], 0, AT_BEAT1);
-      if (line_time(lines[index], 0, AT_ACK) < 0) fail($sformatf("no CompAck for line %h", lines[index]));
-      else if (slowest < 0 || wait_here > wait_cycles) begin
-        slowest = index;
-        wait_cycles = wait_here;
-      end
-    end
-    if (slowest >= 0 && wait_cycles > ACK_LIMIT)
-      fail($sformatf("CompAck of line %h sent %0d cycles after the cluster took beat 1 at cycle %0d, limit %0d",
-                     lines[slowest], wait_cycles, line_time(lines[slowest], 0, AT_BEAT1), ACK_LIMIT));
-    for (int slice = 6; slice < 8; slice++) begin
-      bit [41:0] slice_lines[$];
+    // A CompAck waits from beat 1 of its line, or from its Comp, and not before the credits return.
+    for (int slice = 0; slice < 8; slice++) begin
       int taken[$];
       int acked[$];
       int worst;
       int most;
-      foreach (lines[index]) begin
-        if (index % 2 != slice - 6) continue;
-        slice_lines.push_back(lines[index]);
-        taken.push_back(line_time(lines[index], 0, AT_BEAT1));
-        acked.push_back(line_time(lines[index], 0, AT_ACK));
+      foreach (lines[slice][index]) begin
+        int at_beat = line_time(lines[slice][index], 0, AT_BEAT1);
+        int at_ack = line_time(lines[slice][index], 0, AT_ACK);
+        int wait_here;
+        taken.push_back(at_beat >= 0 ? at_beat : line_time(lines[slice][index], 0, AT_COMP_OUT));
+        acked.push_back(at_ack);
+        wait_here = at_ack - (taken[index] > start ? taken[index] : start);
+        if (at_ack < 0) fail($sformatf("no CompAck for line %h", lines[slice][index]));
+        else if (slowest < 0 || wait_here > wait_cycles) begin
+          slowest_slice = slice;
+          slowest = index;
+          wait_cycles = wait_here;
+        end
       end
       most = passed_over(taken, acked, worst);
       if (most > PASS_LIMIT)
-        fail($sformatf("CompAck of line %h sent after %0d CompAcks of slice %0d whose lines were taken later",
-                       slice_lines[worst], most, slice));
-      $display("CompAck passed over: slice %0d, %0d reads, one passed %0d times", slice, slice_lines.size(), most);
+        fail($sformatf("CompAck of line %h sent after %0d CompAcks of slice %0d whose lines or Comps were taken later",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
     end
-    $display("CompAck passed over: longest wait %0d cycles after beat 1", wait_cycles);
+    if (slowest >= 0 && wait_cycles > ACK_LIMIT)
+      fail($sformatf("CompAck of line %h sent %0d cycles after the cluster took its line or Comp, limit %0d",
+                     lines[slowest_slice][slowest], wait_cycles, ACK_LIMIT));
+    $display("CompAck passed over: %0d requests, longest wait %0d cycles, most passes in slices 0 to 7:%s", total,
+             wait_cycles, mosts);
   endtask
 
-  // Requests of slice 1 wait for TXREQ credits, 44 of them and then one more (A). Credits then
-  // come on about a third of the cycles, at most two held, for WINDOW cycles and longer if A is
-  // still waiting, while new requests refill every freed entry. The credits that the engine
-  // holds are spent first on reads of their own.
+  // Requests of random opcodes fill all 64 entries of every slice with no TXREQ credit held: 44,
+  // then A, then 19 more in each slice. Credits then come on 70% of the cycles, at most two held,
+  // for WINDOW cycles and longer while some A still waits, while new requests refill every freed
+  // entry. The credits that the engine holds are spent first on reads of their own.
   task automatic request_passed_over();
     localparam int AHEAD = 44;
-    localparam int GIVE_UP = 2000;
-    // As in the response phase, the stream runs past A so that every group of the read pick is
-    // emptied and refilled several times. Credits on 35% of the cycles give some 350 issues in
-    // 1000 cycles, over five per entry, and an entry held back in its group by a member pointer
-    // that never moves is passed 63 times after some 75 grants (210 cycles).
-    localparam int WINDOW = 1000;
+    localparam int CREDIT_PERCENT = 70;
+    // The TXREQ merge gives each slice one issue in eight, and the credits carry about one
+    // request in two cycles, so the window adds some 95 issues a slice to the 64 of the fill.
+    localparam int WINDOW = 1500;
+    localparam int GIVE_UP = 2 * WINDOW;
     bit [41:0] base = rng.line();
     bit [41:0] spent = rng.line();
-    bit [41:0] lines[$];
-    bit [41:0] first;
-    int accepted[$];
-    int issued[$];
+    bit [41:0] lines[8][$];
     int held;
     int start;
-    int worst;
-    int most;
+    int total = 0;
+    int slowest = 0;
+    string mosts = "";
 
     fabric.latency_min = 2;
     fabric.latency_max = 2;
@@ -1525,45 +1575,60 @@ module tb;
     if (fabric.txreq_credits > 0) fail($sformatf("the engine still holds %0d TXREQ credits", fabric.txreq_credits));
 
     scoreboard.forget_histories();
-    for (int index = 0; index < AHEAD; index++) begin
-      lines.push_back(spread_line(base, 8 * index + 1));
-      cluster.push(4'(rng.below(16)), lines[index]);
+    for (int index = 0; index < 64; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        lines[slice].push_back(spread_line(base, 8 * index + slice));
+        cluster.push(4'(rng.below(16)), lines[slice][index]);
+      end
     end
-    foreach (lines[index]) wait_line(lines[index], 0, AT_ACCEPT, 400, "requests ahead of A");
-    first = spread_line(base, 8 * AHEAD + 1);
-    lines.push_back(first);
-    cluster.push(4'(rng.below(16)), first);
-    wait_line(first, 0, AT_ACCEPT, 200, "request A");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index <= AHEAD; index++)
+        wait_line(lines[slice][index], 0, AT_ACCEPT, 800, "requests ahead of A");
+    end
+    // A spent read that got a RetryAck keeps its entry until the credits return, so the last few
+    // requests may still wait at the cluster here.
+    start = cycle;
+    while (cluster.waiting() > 0 && cycle - start < 200) @(posedge clk);
     repeat (20) @(posedge clk);
 
-    // credits on about a third of the cycles, and a new request as soon as the last is taken
-    fabric.txreq_credit_percent = 35;
+    // credits on 70% of the cycles, and a new request as soon as the last is taken
+    fabric.txreq_credit_percent = CREDIT_PERCENT;
     fabric.txreq_credit_limit = 2;
     fabric.withhold_txreq = 0;
     start = cycle;
-    while ((line_time(first, 0, AT_ISSUE) < 0 || cycle - start < WINDOW) && cycle - start < GIVE_UP) begin
-      if (cluster.waiting() < 2) begin
-        lines.push_back(spread_line(base, 8 * lines.size() + 1));
-        cluster.push(4'(rng.below(16)), lines[lines.size() - 1]);
-      end
+    while (cycle - start < GIVE_UP) begin
+      bit all_issued = 1;
+      for (int slice = 0; slice < 8; slice++) if (line_time(lines[slice][AHEAD], 0, AT_ISSUE) < 0) all_issued = 0;
+      if (all_issued && cycle - start >= WINDOW) break;
+      if (cluster.waiting() < 2) refill(base, 0, 16, lines);
       @(posedge clk);
     end
     fabric.txreq_credit_percent = 100;
     fabric.txreq_credit_limit = 15;
     wait_idle(2000);
 
-    foreach (lines[index]) begin
-      accepted.push_back(line_time(lines[index], 0, AT_ACCEPT));
-      issued.push_back(line_time(lines[index], 0, AT_ISSUE));
+    for (int slice = 0; slice < 8; slice++) begin
+      int accepted[$];
+      int issued[$];
+      int worst;
+      int most;
+      foreach (lines[slice][index]) begin
+        accepted.push_back(line_time(lines[slice][index], 0, AT_ACCEPT));
+        issued.push_back(line_time(lines[slice][index], 0, AT_ISSUE));
+      end
+      if (issued[AHEAD] < 0 || issued[AHEAD] - start > GIVE_UP)
+        fail($sformatf("request A of slice %0d (line %h) not issued within %0d cycles of the credits' return", slice,
+                       lines[slice][AHEAD], GIVE_UP));
+      else if (issued[AHEAD] - start > slowest) slowest = issued[AHEAD] - start;
+      most = passed_over(accepted, issued, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("request to line %h issued after %0d requests of slice %0d that were taken later",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
     end
-    if (issued[AHEAD] < 0 || issued[AHEAD] - start > GIVE_UP)
-      fail($sformatf("request A (line %h) not issued within %0d cycles of the credits' return", first, GIVE_UP));
-    most = passed_over(accepted, issued, worst);
-    if (most > PASS_LIMIT)
-      fail($sformatf("request to line %h issued after %0d requests of slice 1 that were taken later", lines[worst],
-                     most));
-    $display("request passed over: %0d requests, A issued after %0d cycles and passed %0d times, one passed %0d times",
-             lines.size(), issued[AHEAD] - accepted[AHEAD], passed_by(accepted, issued, AHEAD), most);
+    $display("request passed over: %0d requests, each A issued within %0d cycles, most passes in slices 0 to 7:%s",
+             total, slowest, mosts);
   endtask
 
   // Random traffic of every kind for the reset run.
