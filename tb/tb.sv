@@ -1277,6 +1277,7 @@ module tb;
              scoreboard.read_beat_count, scoreboard.response_count, scoreboard.snoop_forward_count);
     txreq_turns();
     response_passed_over();
+    response_group_steps();
     compack_passed_over();
     request_passed_over();
   endtask
@@ -1445,6 +1446,64 @@ module tb;
     end
     $display("response passed over: %0d responses, each A delivered within %0d cycles, most passes in slices 0 to 7:%s",
              total, slowest, mosts);
+  endtask
+
+  // Responses wait in the low groups of every slice only. Each slice holds 8g + 4 requests for
+  // g = 1 to 7 in turn, so group g is the highest group with waiting entries while the groups
+  // below it are refilled as they drain. A group pick that misses group g when it is the only
+  // group above its pointer falls back to the lowest group, and group g then waits for as long
+  // as the groups below it have members. Full slices never show that.
+  task automatic response_group_steps();
+    // The cluster takes a response every other cycle, half the rate at which requests can come,
+    // so responses queue in every slice. The return merge then gives each slice one response in
+    // 16 cycles, some 100 in a step, and an entry of a skipped group is passed by every one of
+    // them that arrived after it.
+    localparam int STEP = 1600;
+    bit [41:0] base = rng.line();
+    bit [41:0] lines[8][$];
+    int total = 0;
+    string mosts = "";
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.split_write_percent = 0;
+    scoreboard.forget_histories();
+    for (int group = 1; group < 8; group++) begin
+      int start = cycle;
+      while (cycle - start < STEP) begin
+        if (cluster.waiting() < 2) begin
+          int slice = emptiest_slice();
+          int live[8];
+          scoreboard.live_by_slice(live);
+          if (live[slice] + cluster.waiting_for_slice(slice) < 8 * group + 4) begin
+            lines[slice].push_back(spread_line(base, 8 * lines[slice].size() + slice));
+            cluster.push(4'(7 + rng.below(9)), lines[slice][lines[slice].size() - 1]);
+          end
+        end
+        cluster.rsp_stop = !cluster.rsp_stop;
+        @(posedge clk);
+      end
+    end
+    cluster.rsp_stop = 0;
+    wait_idle(2000);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      int arrived[$];
+      int delivered[$];
+      int worst;
+      int most;
+      foreach (lines[slice][index]) begin
+        arrived.push_back(line_time(lines[slice][index], 0, AT_COMP_IN));
+        delivered.push_back(line_time(lines[slice][index], 0, AT_COMP_OUT));
+      end
+      most = passed_over(arrived, delivered, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("response of line %h reached cl_rdat_rsp after %0d responses of slice %0d that arrived later (group steps)",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
+    end
+    $display("response group steps: %0d responses, most passes in slices 0 to 7:%s", total, mosts);
   endtask
 
   // Reads, CleanUniques and MakeUniques fill all 64 entries of every slice while the TXRSP credits
