@@ -95,3 +95,6 @@ run,commit,level,stage,WNS,TNS,hold,overflow,DRC,area,cells
 028,ae839ca,rnf_slice,final,126.0,0,8.1,,0,6037,33739
 028,ae839ca,sawatch_rnf,global_route,0,0,-8.0,1,,,
 028,ae839ca,sawatch_rnf,final,4.3,0,5.2,,0,11216,58678
+029,3b3f681,rnf_slice,final,126.0,0,8.1,,0,6037,33739
+029,3b3f681,sawatch_rnf,global_route,0,0,-8.0,1,,,
+029,3b3f681,sawatch_rnf,final,4.3,0,5.2,,0,11216,58678

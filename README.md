@@ -13,28 +13,26 @@ slice `rnf_slice` (64 entries and eight register-file macros each).
 
 The routed slice is in [doc/images/rnf_slice.png](doc/images/rnf_slice.png).
 
-**Release 1.5 passes sign-off at both levels.** It is commit ae839ca, tagged
-`v1.5`. One `make signoff` from a clean checkout of that commit, with an empty
+**Release 1.6 passes sign-off at both levels.** It is commit 3b3f681, tagged
+`v1.6`. One `make signoff` from a clean checkout of that commit, with an empty
 build folder, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS
 for the slice and for the top, with every one of the project's own checks
-passing (run 028, 2 h 16 min on this machine). The commit after it, bc28ebb,
-only puts the RTL file lists in the order of the hierarchy, which the landing
-check asks for; both levels synthesize from it to the same netlists byte for
-byte, so every layout stage stands. Against release 1.4 (commit
-f95d9a5, run 026) the RTL changed: four picks of each slice (the issue of
-waiting requests, the response and CompAck lanes and the freeing of done
-entries) are round robin instead of lowest entry first, so an entry waits
-for at most 63 grants to others of its slice (R26), and `ahb_hreadyout` comes from
-flops, so a reset between clock edges no longer moves it at once (R27). The
-slice keeps its outline, which now follows from the frozen RTL's synthesized
-area, so its utilization rose from 53.07% to 54.60% (run 027). The top's
-global route leaves 1 track over the reserve at the first route and 4 after
-the repair. Setup at sign-off is +4.3 ps at the top (+14.0 ps in release
-1.4). What stays open is listed below.
+passing (run 029, 1 h 4 min on this machine). The RTL is that of release 1.5
+(commit ae839ca, run 028), and every sign-off figure of both levels is that
+release's. What changed is the bench. It checks the round-robin bounds of the
+slices' picks in all eight slices at once, and holds the response pick at low
+occupancy, where it catches release 1.5's surviving mutant in slice 1's
+response pick (the top's mutants: 28 of 30, and 20 of 20 in control logic).
+The specification now gives the credit-pool question bound of the two-level
+round robin, the documents and comments count four flops in the two reset
+synchronizers, and the plan's split by unit is of the current RTL
+(`make unit-split`). The top's global route leaves 1 track over the reserve
+at the first route and 4 after the repair, and setup at sign-off is +4.3 ps
+at the top. What stays open is listed below.
 
 ## Targets and results
 
-Figures come from run 028, the release run at ae839ca, unless the last column
+Figures come from run 029, the release run at 3b3f681, unless the last column
 names another (runs table in [runs/runs.csv](runs/runs.csv), records in
 `runs/`, sign-off figures in [runs/signoff.csv](runs/signoff.csv)). Figures
 that rest on the register files are estimates, because those macros have a
@@ -61,10 +59,10 @@ changed at 948c3cd and aaf8c67; see below).
 | layers | slice M1-M6, top M1-M7, power M8-M9 | M1-M6 | M1-M7 signals, M7-M9 mesh | sign-off routing |
 | static IR drop at the workload's power | 1% slice, 2% top (3% in all) | 0.89% VDD, 0.87% VSS | 1.59% VDD, 1.41% VSS (engine 526 mW) | sign-off |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| global route of the top, tracks over the adjusted capacity | none (closure goal) | | 1 at the first route, 4 after the repair (16 and 7 in release 1.4, 43 and 28 in release 1.3, 1,367 and 1,195 in release 1.0) | flow logs, runs 027 and 028 |
+| global route of the top, tracks over the adjusted capacity | none (closure goal) | | 1 at the first route, 4 after the repair (16 and 7 in release 1.4, 43 and 28 in release 1.3, 1,367 and 1,195 in release 1.0) | flow logs, runs 027 to 029 |
 | cells (synthesis) | 26,000 slice, 16,000 top (estimates) | 29,997 | 38,010 (queues and line stages kept) | sign-off size; the plan, Sizes |
 | cells (placed, without fill) | | 35,411 (361 hold buffers) | 63,445 (2,315 hold buffers) | `make cell-counts` |
-| mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | sign-off coverage |
 
 ## What is closed and what is open
@@ -88,8 +86,9 @@ Closed:
   release's netlists, DEFs and GDS hold none (`make rebank-report`).
 - The bench passes all twelve runs on the RTL and on both netlists, with the
   latency, read-stream and mixed goals met. It checks the round-robin bounds
-  of the TXREQ merge, of the snoop merge onto `cl_snp` and, since release
-  1.5, of the slices' issue, response and CompAck picks, and that the
+  of the TXREQ merge, of the snoop merge onto `cl_snp` and of the issue,
+  response and CompAck picks in every slice (since release 1.6 in all eight
+  at once, with low-occupancy steps for the response pick), and that the
   control outputs change only just after a clock edge through a reset.
 - Both levels are routed with no violation, filled and merged to GDS, and
   their sign-off runs in the release run end in SIGNOFF PASS.
@@ -117,8 +116,8 @@ Closed:
   R25).
 - `make signoff` was run from a clean checkout at 9fc533a (run 015), where it
   reproduced run 012's recorded figures exactly, and at releases 1.0 (run
-  016), 1.1 (run 019), 1.2 (run 021), 1.3 (run 024), 1.4 (run 026) and 1.5
-  (run 028).
+  016), 1.1 (run 019), 1.2 (run 021), 1.3 (run 024), 1.4 (run 026), 1.5
+  (run 028) and 1.6 (run 029).
 - `make handoff` writes the views for chip integration from the layouts that
   passed sign-off, and every stage, view and merge is rebuilt by the content
   of its inputs.
@@ -140,7 +139,7 @@ Open:
   the bands or more tracks.
 - The worst static drop of the top is 1.59% on VDD (11.1 mV at a slew
   buffer of the north band over slice 5) and 1.41% on VSS, with 0.41 points
-  of the top's 2% left (run 028). The bands' rails carry up to 5.4 um of
+  of the top's 2% left (runs 028 and 029). The bands' rails carry up to 5.4 um of
   their row's current to an M3 strap; a grid with M3 straps every 5.4 um did
   not route clean (run 025).
 - The top's setup slack at sign-off is +4.3 ps (+14.0 ps in release 1.4).
@@ -150,33 +149,33 @@ Open:
 - The flat check could spare 336 of a slice's 361 hold buffers (all 293 on
   input ports, which follow the slice's uniform input hold budget, R19) and
   941 of the top's 2,315, by the estimate of `make hold-buffers` (run 027).
-- Survivors of sign-off's mutation check in run 028: two lost resets at the
-  top and an early clock gate in the slice, each argued in
-  [tb/README.rst](tb/README.rst) (none is proved equivalent), and a change to
-  slice 1's response pick (the group pick's `bits & mask` with group 1 held
-  at 0, in the logic of the group pointer). The bench checks the response
-  lane's bound in slice 4 only, so that change is not exercised, and it still
-  needs a better test. The issue pick's survivor of run 027 is caught since
-  commit ce9b99d.
+- Survivors of sign-off's mutation check in run 029: the two lost resets at the top (`ack_sent` and `dispatch`) and the early clock gate in the slice, each argued in
+  [tb/README.rst](tb/README.rst) (none is proved equivalent). Release 1.5's
+  survivor in slice 1's response pick is caught by the bench's group steps.
+  Those steps load only the response pick: a change of the same kind in an
+  issue or CompAck pick, which matters only when two or three groups hold
+  waiting entries, would not be caught.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
-- The bench's twelve runs took 63 s in the slice's run of run 028 (beside
-  the top's layout) and 70 s in the top's (beside landing checks), and 29 to
-  31 s alone, against sign-off's 40 s advisory (a note, not a failure).
+- The bench's twelve runs took 41 s in the slice's run of run 029 (beside the top's layout and a landing check) and 46 s in the top's, against sign-off's 40 s advisory
+  (a note, not a failure), and 23 s alone.
 - `backpressure` at seed 4, which sign-off does not run, misses its first
-  phase's drain limit of 2,000 cycles with the round-robin picks (see the
-  testbench notes).
+  phase's drain limit of 2,000 cycles. The engine keeps the specification's
+  bounds in that run: a chain of 20 requests to two colliding lines of one
+  slice had 18 links left when the traffic stopped, and each link costs a
+  round trip to the fabric model. The limit is not derived from the
+  specification (see the testbench notes, Other seeds).
 
 ## Building and testing
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 26 min (33 min at bc28ebb, beside a sign-off run) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 21 min (20 min 52 s at 3b3f681, beside the release run) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
-| `make slice` | the slice from RTL to GDS and its views for the top | about 3 min on 8 threads |
-| `make top` | both levels from RTL to GDS (the slice first) | about 20 min on 8 threads from an empty build |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 2 h 16 min (run 028, beside landing checks for 70 min; 1 h 56 min in run 026) |
+| `make slice` | the slice from RTL to GDS and its views for the top | about 1.5 min on 8 threads |
+| `make top` | both levels from RTL to GDS (the slice first) | about 11 min on 8 threads from an empty build |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the slice's run beside the top's layout), and the project's own checks; each part's times go to `build/signoff.times` | 1 h 4 min (run 029, beside a landing check for 21 min; 2 h 16 min in run 028) |
 | `make handoff` | the files of each level for chip integration in `build/handoff/`, from the layouts that passed sign-off (`make test-handoff` shows its checks failing on bad inputs) | about 3 min after `make signoff` (run 024; 2 min 44 s in run 019) |
 | `make own-checks` | the project's own checks: flat timing, clock insertion and skew, layout targets, scan shift, four-state reset | 2 min |
 | `make unit-split` | synthesized cells and flops of each level by unit, the plan's split, in `build/reports/units.*.txt` (`make test-unit-split` shows the count failing on bad netlists) | about 20 s on 4 threads |
