@@ -139,9 +139,9 @@ Open:
   the bands or more tracks.
 - The worst static drop of the top is 1.59% on VDD (11.1 mV at a slew
   buffer of the north band over slice 5) and 1.41% on VSS, with 0.41 points
-  of the top's 2% left (runs 028 and 029). The bands' rails carry up to 5.4 um of
-  their row's current to an M3 strap; a grid with M3 straps every 5.4 um did
-  not route clean (run 025).
+  of the top's 2% left (runs 028 and 029). The bands' rails carry up to
+  5.4 um of their row's current to an M3 strap; a grid with M3 straps every
+  5.4 um did not route clean (run 025).
 - The top's setup slack at sign-off is +4.3 ps (+14.0 ps in release 1.4).
   Its worst path runs from `cl_req_payload[59]` through the port's input
   buffer and a hold buffer that the ECO put on that port into
@@ -149,17 +149,20 @@ Open:
 - The flat check could spare 336 of a slice's 361 hold buffers (all 293 on
   input ports, which follow the slice's uniform input hold budget, R19) and
   941 of the top's 2,315, by the estimate of `make hold-buffers` (run 027).
-- Survivors of sign-off's mutation check in run 029: the two lost resets at the top (`ack_sent` and `dispatch`) and the early clock gate in the slice, each argued in
-  [tb/README.rst](tb/README.rst) (none is proved equivalent). Release 1.5's
-  survivor in slice 1's response pick is caught by the bench's group steps.
-  Those steps load only the response pick: a change of the same kind in an
-  issue or CompAck pick, which matters only when two or three groups hold
-  waiting entries, would not be caught.
+- Survivors of sign-off's mutation check in run 029: the two lost resets at
+  the top (`ack_sent` and `dispatch`) and the early clock gate in the slice,
+  each argued in [tb/README.rst](tb/README.rst) (none is proved equivalent).
+  Release 1.5's survivor in slice 1's response pick is caught by the bench's
+  group steps. Those steps load only the response pick. A change of the same
+  kind in an issue or CompAck pick, which shows only while no group above
+  the missed one has a waiting entry, would not be caught.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
-- The bench's twelve runs took 41 s in the slice's run of run 029 (beside the top's layout and a landing check) and 46 s in the top's, against sign-off's 40 s advisory
-  (a note, not a failure), and 23 s alone.
+- The bench's twelve runs took 41 s in the slice's run of run 029 (beside
+  the top's layout and a landing check) and 46 s in the top's, against
+  sign-off's 40 s advisory (a note, not a failure), and about 23 s on a
+  lightly loaded machine.
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles. The engine keeps the specification's
   bounds in that run: a chain of 20 requests to two colliding lines of one
