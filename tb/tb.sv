@@ -1279,7 +1279,108 @@ module tb;
     response_passed_over();
     response_group_steps();
     compack_passed_over();
+    compack_group_steps();
     request_passed_over();
+    request_group_steps();
+  endtask
+
+  // Group steps for the CompAck pick, as for the response pick: every slice holds 8g + 4 reads,
+  // CleanUniques and MakeUniques for g = 1 to 6 in turn while a TXRSP credit comes on 75% of the
+  // cycles. In a full slice group 7 is the only group above a pointer in group 6, so the full
+  // phase covers g = 7.
+  task automatic compack_group_steps();
+    // The TXRSP merge gives each slice one CompAck in eight, some 110 in a step.
+    localparam int STEP = 1200;
+    bit [41:0] base = rng.line();
+    bit [41:0] lines[8][$];
+    int total = 0;
+    string mosts = "";
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.beat_gap_max = 0;
+    fabric.txrsp_credit_limit = 2;
+    fabric.txrsp_credit_percent = 75;
+    cluster.answer_delay_min = 0;
+    cluster.answer_delay_max = 0;
+    cluster.datasent_percent = 0;
+    scoreboard.forget_histories();
+    for (int group = 1; group < 7; group++) begin
+      int start = cycle;
+      while (cycle - start < STEP) begin
+        if (cluster.waiting() < 2) refill_below(8 * group + 4, base, OP_READSHARED, 4, lines);
+        @(posedge clk);
+      end
+    end
+    fabric.txrsp_credit_percent = 100;
+    fabric.txrsp_credit_limit = 15;
+    wait_idle(2000);
+    cluster.set_defaults();
+
+    for (int slice = 0; slice < 8; slice++) begin
+      int taken[$];
+      int acked[$];
+      int worst;
+      int most;
+      foreach (lines[slice][index]) begin
+        int at_beat = line_time(lines[slice][index], 0, AT_BEAT1);
+        taken.push_back(at_beat >= 0 ? at_beat : line_time(lines[slice][index], 0, AT_COMP_OUT));
+        acked.push_back(line_time(lines[slice][index], 0, AT_ACK));
+        if (acked[index] < 0) fail($sformatf("no CompAck for line %h", lines[slice][index]));
+      end
+      most = passed_over(taken, acked, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("CompAck of line %h sent after %0d CompAcks of slice %0d whose lines or Comps were taken later (group steps)",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
+    end
+    $display("CompAck group steps: %0d requests, most passes in slices 0 to 7:%s", total, mosts);
+  endtask
+
+  // Group steps for the issue pick: every slice holds 8g + 4 requests for g = 1 to 6 in turn while
+  // a TXREQ credit comes on 70% of the cycles.
+  task automatic request_group_steps();
+    // The TXREQ merge gives each slice one issue in eight, some 100 in a step.
+    localparam int STEP = 1200;
+    bit [41:0] base = rng.line();
+    bit [41:0] lines[8][$];
+    int total = 0;
+    string mosts = "";
+
+    fabric.latency_min = 2;
+    fabric.latency_max = 2;
+    fabric.txreq_credit_percent = 70;
+    fabric.txreq_credit_limit = 2;
+    scoreboard.forget_histories();
+    for (int group = 1; group < 7; group++) begin
+      int start = cycle;
+      while (cycle - start < STEP) begin
+        if (cluster.waiting() < 2) refill_below(8 * group + 4, base, 0, 16, lines);
+        @(posedge clk);
+      end
+    end
+    fabric.txreq_credit_percent = 100;
+    fabric.txreq_credit_limit = 15;
+    wait_idle(2000);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      int accepted[$];
+      int issued[$];
+      int worst;
+      int most;
+      foreach (lines[slice][index]) begin
+        accepted.push_back(line_time(lines[slice][index], 0, AT_ACCEPT));
+        issued.push_back(line_time(lines[slice][index], 0, AT_ISSUE));
+      end
+      most = passed_over(accepted, issued, worst);
+      if (most > PASS_LIMIT)
+        fail($sformatf("request to line %h issued after %0d requests of slice %0d that were taken later (group steps)",
+                       lines[slice][worst], most, slice));
+      total += lines[slice].size();
+      mosts = {mosts, $sformatf(" %0d", most)};
+    end
+    $display("request group steps: %0d requests, most passes in slices 0 to 7:%s", total, mosts);
   endtask
 
   // Three reads of every slice wait at the TXREQ merge, and then the link credits come one at a
@@ -1366,6 +1467,17 @@ module tb;
   function automatic void refill(input bit [41:0] base, input bit [3:0] first_op, input int ops,
                                  ref bit [41:0] lines[8][$]);
     int slice = emptiest_slice();
+    lines[slice].push_back(spread_line(base, 8 * lines[slice].size() + slice));
+    cluster.push(4'(first_op + rng.below(ops)), lines[slice][lines[slice].size() - 1]);
+  endfunction
+
+  // A request to the emptiest slice, unless that slice already holds limit requests.
+  function automatic void refill_below(input int limit, input bit [41:0] base, input bit [3:0] first_op,
+                                       input int ops, ref bit [41:0] lines[8][$]);
+    int live[8];
+    int slice = emptiest_slice();
+    scoreboard.live_by_slice(live);
+    if (live[slice] + cluster.waiting_for_slice(slice) >= limit) return;
     lines[slice].push_back(spread_line(base, 8 * lines[slice].size() + slice));
     cluster.push(4'(first_op + rng.below(ops)), lines[slice][lines[slice].size() - 1]);
   endfunction
@@ -1471,15 +1583,7 @@ module tb;
     for (int group = 1; group < 8; group++) begin
       int start = cycle;
       while (cycle - start < STEP) begin
-        if (cluster.waiting() < 2) begin
-          int slice = emptiest_slice();
-          int live[8];
-          scoreboard.live_by_slice(live);
-          if (live[slice] + cluster.waiting_for_slice(slice) < 8 * group + 4) begin
-            lines[slice].push_back(spread_line(base, 8 * lines[slice].size() + slice));
-            cluster.push(4'(7 + rng.below(9)), lines[slice][lines[slice].size() - 1]);
-          end
-        end
+        if (cluster.waiting() < 2) refill_below(8 * group + 4, base, 7, 9, lines);
         cluster.rsp_stop = !cluster.rsp_stop;
         @(posedge clk);
       end
@@ -2763,6 +2867,8 @@ module tb;
     corrupt_beat = 0;
     drain = 1;
     void'($value$plusargs("test=%s", test_name));
+    // backpressure runs some 33,000 cycles with its group steps
+    if (test_name == "backpressure") max_cycles = 45000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("corrupt_beat=%d", corrupt_beat));
