@@ -88,8 +88,9 @@ Closed:
   latency, read-stream and mixed goals met. It checks the round-robin bounds
   of the TXREQ merge, of the snoop merge onto `cl_snp` and of the issue,
   response and CompAck picks in every slice (since release 1.6 in all eight
-  at once, with low-occupancy steps for the response pick), and that the
-  control outputs change only just after a clock edge through a reset.
+  at once, with low-occupancy steps for the response pick, and since commit
+  38d7979 for the other two picks as well), and that the control outputs
+  change only just after a clock edge through a reset.
 - Both levels are routed with no violation, filled and merged to GDS, and
   their sign-off runs in the release run end in SIGNOFF PASS.
 - The project's own checks (`make own-checks`) pass on the release layouts:
@@ -153,16 +154,17 @@ Open:
   the top (`ack_sent` and `dispatch`) and the early clock gate in the slice,
   each argued in [tb/README.rst](tb/README.rst) (none is proved equivalent).
   Release 1.5's survivor in slice 1's response pick is caught by the bench's
-  group steps. Those steps load only the response pick. A change of the same
-  kind in an issue or CompAck pick, which shows only while no group above
-  the missed one has a waiting entry, would not be caught.
+  group steps. Since commit 38d7979, after the release, the issue and
+  CompAck picks have group steps too, checked with copies of the design but
+  not yet by a release run's mutation check.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
 - The bench's twelve runs took 41 s in the slice's run of run 029 (beside
   the top's layout and a landing check) and 46 s in the top's, against
-  sign-off's 40 s advisory (a note, not a failure), and about 23 s on a
-  lightly loaded machine.
+  sign-off's 40 s advisory (a note, not a failure). The group steps of
+  commit 38d7979 added about 8 s: the runs now take about 31 s on a lightly
+  loaded machine, where they took 23 s.
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles. The engine keeps the specification's
   bounds in that run: a chain of 20 requests to two colliding lines of one
