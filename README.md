@@ -155,8 +155,10 @@ Open:
   each argued in [tb/README.rst](tb/README.rst) (none is proved equivalent).
   Release 1.5's survivor in slice 1's response pick is caught by the bench's
   group steps. Since commit 38d7979, after the release, the issue and
-  CompAck picks have group steps too, checked with copies of the design but
-  not yet by a release run's mutation check.
+  CompAck picks have group steps too, checked with copies of the design. The
+  landing check at e406ba4 ran sign-off's mutation check on that bench: 28 of
+  30 and 20 of 20 at the top, and 30 of 30 and 19 of 20 in the slice, with
+  the same three survivors. No release run has used it yet.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
@@ -164,7 +166,8 @@ Open:
   the top's layout and a landing check) and 46 s in the top's, against
   sign-off's 40 s advisory (a note, not a failure). The group steps of
   commit 38d7979 added about 8 s: the runs now take about 31 s on a lightly
-  loaded machine, where they took 23 s.
+  loaded machine, where they took 23 s, and took 51 s inside the landing
+  check at e406ba4.
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles. The engine keeps the specification's
   bounds in that run: a chain of 20 requests to two colliding lines of one
