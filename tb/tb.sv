@@ -1907,7 +1907,54 @@ module tb;
     wait_idle(1000);
 
     reset_cuts_held_transfer();
+    reset_after_snoop_flit();
     reset_with_homes_running();
+  endtask
+
+  // rst_n falls in the cycle after a snoop flit crosses RXSNP, while the port register holds
+  // it, and no other traffic runs. The reset drops the snoop, so after the release no snoop may
+  // reach cl_snp and no flit may leave on TXRSP until a new snoop comes. The reset must also
+  // leave every snoop slot and every slice's snoop credit free: one snoop to each slice, all
+  // eight outstanding at once, must then each be forwarded and answered.
+  task automatic reset_after_snoop_flit();
+    localparam int WATCH = 300;
+    int start;
+    bit snp_seen = 0;
+    bit txrsp_seen = 0;
+    wait_idle(400);
+    void'(fabric.send_snoop(line_in(5), 0));
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.37);
+    end while (scoreboard.last_rxsnp != cycle - 1 && cycle < start + 100);
+    if (scoreboard.last_rxsnp != cycle - 1) begin
+      fail("bench error: the snoop flit did not cross RXSNP within 100 cycles");
+      return;
+    end
+    rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    release_reset();
+    start = cycle;
+    while (cycle < start + WATCH) begin
+      @(posedge clk);
+      #(period_ns * 0.37);
+      if (cl_snp_valid === 1'b1 && !snp_seen) begin
+        fail($sformatf("cl_snp_valid high %0d cycles after a reset that came after the last snoop flit, address %h",
+                       cycle - start, cl_snp_addr));
+        snp_seen = 1;
+      end
+      if (chi_txrsp_flitv === 1'b1 && !txrsp_seen) begin
+        fail($sformatf("TXRSP flit, opcode 0x%02h, %0d cycles after a reset with nothing outstanding",
+                       chi_txrsp_flit[34:30], cycle - start));
+        txrsp_seen = 1;
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) void'(fabric.send_snoop(line_in(slice), 0));
+    wait_idle(400);
+    if (scoreboard.outstanding_snoops() > 0)
+      fail($sformatf("%0d of the eight snoops sent after the reset were not answered",
+                     scoreboard.outstanding_snoops()));
   endtask
 
   // A write of NODE whose address phase is at edge 0 waits in its data phase, and rst_n falls
