@@ -159,15 +159,21 @@ Open:
   landing check at e406ba4 ran sign-off's mutation check on that bench: 28 of
   30 and 20 of 20 at the top, and 30 of 30 and 19 of 20 in the slice, with
   the same three survivors. No release run has used it yet.
+- A lost reset of `snp_any` in the receive demultiplexer, which is not in
+  sign-off's draws, passed every run of the bench until commit 1fa3678,
+  after release 1.6. The `reset` run now resets the engine in the cycle
+  after a snoop flit and then needs a snoop to each slice answered, and it
+  fails on a copy of the design without that reset (see the testbench
+  notes, Mutants). No release run has used it yet.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
 - The bench's twelve runs took 41 s in the slice's run of run 029 (beside
   the top's layout and a landing check) and 46 s in the top's, against
   sign-off's 40 s advisory (a note, not a failure). The group steps of
-  commit 38d7979 added about 8 s: the runs now take about 31 s on a lightly
-  loaded machine, where they took 23 s, and took 51 s inside the landing
-  check at e406ba4.
+  commit 38d7979 added about 8 s, and they took 51 s inside the landing
+  check at e406ba4. On the machine that runs this project now the twelve
+  runs take 55 s alone at 1fa3678 (26 s of it in `backpressure`).
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles. The engine keeps the specification's
   bounds in that run: a chain of 20 requests to two colliding lines of one
