@@ -164,7 +164,9 @@ Open:
   after release 1.6. The `reset` run now resets the engine in the cycle
   after a snoop flit and then needs a snoop to each slice answered, and it
   fails on a copy of the design without that reset (see the testbench
-  notes, Mutants). No release run has used it yet.
+  notes, Mutants). No release run has used it yet. In the landing check at
+  569ac01 sign-off's mutation check caught 28 of 30 and 20 of 20 at the top,
+  and 30 of 30 and 19 of 20 in the slice, with the same three survivors.
 - The random-address read stream gives about 800 beats per 1,000 cycles,
   because one full slice holds up the in-order ingress. This is a known limit
   of the plan, measured and reported, not a target.
@@ -173,7 +175,9 @@ Open:
   sign-off's 40 s advisory (a note, not a failure). The group steps of
   commit 38d7979 added about 8 s, and they took 51 s inside the landing
   check at e406ba4. On the machine that runs this project now the twelve
-  runs take 55 s alone at 1fa3678 (26 s of it in `backpressure`).
+  runs take 55 s alone at 1fa3678 (26 s of it in `backpressure`), and 71 s
+  and 101 s in the top's and the slice's sign-off runs of the landing check
+  at 569ac01.
 - `backpressure` at seed 4, which sign-off does not run, misses its first
   phase's drain limit of 2,000 cycles. The engine keeps the specification's
   bounds in that run: a chain of 20 requests to two colliding lines of one
@@ -185,7 +189,7 @@ Open:
 
 | command | what it does | time here |
 |---|---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 21 min (20 min 52 s at 3b3f681, beside the release run) |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutation checks on both levels, the slice through placement with its checks, equivalence of the placed slice, early sign-off of both levels, and the bad-input tests of the project's own checks | about 35 min on the machine that runs this project now (34 min 59 s at 569ac01; 20 min 52 s at 3b3f681 on the earlier machine) |
 | `make model` | the two protocol models (Debian's `rumur`) and two broken variants that must fail, outside CI | about 2 min |
 | `make slice` | the slice from RTL to GDS and its views for the top | about 1.5 min on 8 threads |
 | `make top` | both levels from RTL to GDS (the slice first) | about 11 min on 8 threads from an empty build |
